@@ -1,0 +1,180 @@
+Unit interfaces
+===============
+
+This page gives the signals between the units of ``remap``. Formats and
+behaviour are in the specification. Every unit but the wrappers has the
+inputs ``clk`` (``core_clk``), ``rst_n`` (the synchronized core reset) and
+``scan_en``, and clocks its registers from its own ``clock_gate``.
+A single-cycle strobe is called a pulse. Multi-field buses pack field ``n``
+at bits ``[W*n + W-1 : W*n]``.
+
+Top level
+---------
+
+.. code-block:: verilog
+
+   module remap #(parameter DECODE_SAMPLES = 4) (
+     input         core_clk,      input         core_rst_n,
+     input         video_clk,     input         video_rst_n,
+     input         scan_en,       input         test_mode,
+     input  [8:0]  scan_in,       output [8:0]  scan_out,
+     output        m_axi_arvalid, input         m_axi_arready,
+     output [31:0] m_axi_araddr,  output [7:0]  m_axi_arlen,
+     input         m_axi_rvalid,  output        m_axi_rready,
+     input  [63:0] m_axi_rdata,   input  [1:0]  m_axi_rresp,  input m_axi_rlast,
+     input         cmd_valid,     output        cmd_ready,    input [31:0] cmd_data,
+     output        cmd_done,      output        cmd_error,
+     output        out_valid,     input         out_ready,
+     output [63:0] out_data,      output        out_last,     output out_first);
+
+``scan_out`` is tied low and ``scan_in`` is unread in the RTL. The flow
+stitches the chains. Every output is driven by a register and every input
+goes to a register of its own near the pin.
+
+Plane configuration (``u_command_parser``)
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``plane_start``
+     - 1
+     - pulse when a valid descriptor's last word is taken; the ``cfg_`` values are valid from this cycle until the plane ends
+   * - ``plane_active``
+     - 1
+     - from ``plane_start`` until the plane is done or its drain is complete
+   * - ``plane_abort``
+     - 1
+     - from the cycle after an error until the drain is complete; every unit stops requesting and discards data
+   * - ``cfg_out_width``, ``cfg_out_height``
+     - 12, 11
+     - output plane size in samples
+   * - ``cfg_src_width``, ``cfg_src_height``
+     - 12, 11
+     - source plane size in samples
+   * - ``cfg_list_address``, ``cfg_list_beats``
+     - 32, 24
+     - list byte address and length in beats
+   * - ``cfg_camera_base``
+     - 4 x 32
+     - byte address of each camera's tiles
+   * - ``cfg_lookahead``
+     - 4
+     - 1 to 8
+   * - ``coeff_write``, ``coeff_phase``, ``coeff_data``
+     - 1, 5, 32
+     - one phase of the coefficient table (tap 0 in bits 7:0)
+
+The parser takes ``error_axi``, ``error_list``, ``error_tile`` and
+``error_block`` (pulses), ``plane_done`` (pulse), ``fifo_write_run`` (level)
+and ``drain_idle`` (level, the AND of ``axi_idle``, ``decoder_idle``,
+``prefetch_idle`` and ``pipeline_idle``).
+
+List path
+---------
+
+.. code-block:: verilog
+
+   // u_list_walker -> u_axi_reader
+   list_request_valid, list_request_ready, list_request_address[31:0], list_request_beats[2:0]  // 1 to 4
+   // u_axi_reader -> u_list_walker: list beats in order
+   list_beat_valid, list_beat_data[63:0]
+   // u_list_walker -> u_list_buffer (port 0)
+   list_write_enable, list_write_address[7:0], list_write_data[63:0]
+   // u_prefetcher -> u_list_buffer (port 1); data 3 clocks after the request cycle
+   list_read_enable, list_read_address[7:0], list_read_data[63:0]
+   // ring occupancy, counted since plane_start, modulo 512
+   list_write_count[8:0]   // u_list_walker: beats written
+   list_read_count[8:0]    // u_prefetcher: beats consumed and free again
+
+``sram_list`` has ports ``clk``, ``write_enable``, ``write_address[7:0]``,
+``write_data[63:0]``, ``read_enable``, ``read_address[7:0]`` and
+``read_data[63:0]``. It registers the write inputs and the read address next
+to the macros' pins, and captures read data next to the data pins. A read
+request in cycle ``t`` gives ``read_data`` in cycle ``t + 3``. The low word
+goes to ``u_sram_low`` and the high word to ``u_sram_high``.
+
+Tile path
+---------
+
+.. code-block:: verilog
+
+   // u_prefetcher -> u_axi_reader
+   tile_request_valid, tile_request_ready, tile_request_slot[4:0],
+   tile_request_address[31:0], tile_request_beats[6:0]
+   // u_axi_reader -> u_tile_decoder: one header for each accepted request, in order
+   tile_header_valid, tile_header_ready, tile_header_slot[4:0], tile_header_beats[6:0]
+   // u_axi_reader -> u_tile_decoder: tile beats in order
+   tile_beat_valid, tile_beat_ready, tile_beat_data[63:0]
+   // u_tile_decoder -> u_tile_cache: two write lanes, lane 1 used only at DECODE_SAMPLES = 8
+   cache_write_valid[1:0], cache_write_bank[5:0], cache_write_address[17:0], cache_write_data[63:0]
+   cache_write_done, cache_write_slot[4:0]   // in the cycle of the tile's last write
+   // u_tile_cache -> u_slot_table: the last write has reached the macro
+   tile_done_valid, tile_done_slot[4:0]
+
+Status: ``error_axi`` and ``axi_idle`` (no burst outstanding or pending) from
+``u_axi_reader``; ``error_tile`` and ``decoder_idle`` from ``u_tile_decoder``.
+
+Block path
+----------
+
+.. code-block:: verilog
+
+   // u_prefetcher -> u_bank_address: head of the block queue, valid only when
+   // every slot of the block is ready
+   block_valid, block_ready,
+   block_corners[127:0],      // x00 y00 x10 y10 x01 y01 x11 y11, 16 bits each from bit 0
+   block_tile_x0[5:0], block_tile_y0[5:0],
+   block_slot_map[79:0],      // 16 x 5 bits, index (ty - ty0) * 4 + (tx - tx0)
+   block_map_valid[15:0],
+   block_rows[4:0],           // 16, or 8 in a short last block row
+   block_last                 // last block of the plane
+   // u_bank_address -> u_slot_table: after the block's last read address
+   release_valid, release_mask[31:0]
+
+The lookup and update signals between ``u_prefetcher`` and ``u_slot_table``
+are listed in the slot protocol description, section Prefetcher and slot
+table interface. ``tile_done_*`` and ``release_*`` enter ``u_slot_table``.
+
+Status: ``error_list`` and ``prefetch_idle`` from ``u_prefetcher``;
+``error_block`` and ``pipeline_idle`` from ``u_bank_address``.
+
+Read pipeline
+-------------
+
+.. code-block:: verilog
+
+   // u_bank_address -> u_tile_cache, registered at the centre; each sram_bank
+   // registers them again next to its pins (edge 0)
+   bank_read_enable[7:0], bank_read_address[71:0]
+   // u_tile_cache -> row filters, captured at edge 2
+   bank_read_data[255:0]
+   // u_output_packer -> u_output_fifo
+   fifo_write, fifo_write_data[65:0]    // {first, last, data[63:0]}
+   plane_done                           // pulse with the FIFO write of the plane's last beat
+   // u_output_fifo -> u_bank_address
+   fifo_level[4:0]                      // beats in the FIFO as the write side sees them
+   fifo_write_run                       // write side running (video side out of reset)
+
+``sram_bank`` has ports ``clk``, ``write_enable``, ``write_address[8:0]``,
+``write_data[31:0]``, ``read_enable``, ``read_address[8:0]`` and
+``read_data[31:0]``.
+
+Wrappers
+--------
+
+.. code-block:: verilog
+
+   module clock_gate (input clk, input enable, input scan_en, output gated_clk);
+   // sky130_fd_sc_hd__sdlclkp_2 u_cell (.CLK(clk), .GATE(enable), .SCE(scan_en), .GCLK(gated_clk))
+
+   module sync_cell #(parameter WIDTH = 1, parameter STAGES = 2)
+     (input clk, input rst_n, input [WIDTH-1:0] d, output [WIDTH-1:0] q);
+   // STAGES flip-flops per bit, cleared asynchronously by rst_n
+
+``output_fifo`` has ports ``core_clk``, ``core_rst_n``, ``video_clk``,
+``video_rst_n`` (both synchronized), ``scan_en``, the write-side signals above
+and the ``out_`` ports.

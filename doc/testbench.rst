@@ -1,0 +1,151 @@
+Testbench
+=========
+
+The top-level testbench ``remap_tb`` checks ``remap`` at its ports against the
+reference model's test cases. It was written from the specification and the
+case file format, not from the RTL. One instance of ``remap`` stands as
+``dut`` with its default parameters. The bench builds with Verilator 5
+(``--binary --timing``) and runs from the repository root, so it reads a case
+from ``tests/cases/<case>/`` with ``$readmemh``.
+
+The core clock runs at the period given by ``+period_ns`` (12.0 ns when it is
+missing) and the video clock at 13.47 ns. At power-up both resets are held for
+101.3 ns with both clocks running, and no output is judged before that
+reset has acted. The bench drives every input of the design 1 ns after the
+clock edge that computes it, so a gated or buffered clock inside the design
+never samples a new value at that same edge.
+
+Models
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Model
+     - Reset
+     - Behaviour and checks
+   * - command source
+     - ``core_rst_n``
+     - Sends every plane's command words in order and holds ``cmd_valid`` and ``cmd_data`` until a word is taken. It checks that ``cmd_ready`` is 0 in the cycle after a descriptor's last word and stays 0 until the plane's last beat is written, and that ``cmd_done``, ``cmd_error`` and ``cmd_ready`` agree with how each plane ends.
+   * - AXI read slave
+     - ``core_rst_n``
+     - Answers over the case's 8 MiB memory image. It accepts up to 8 bursts, returns R beats in order after a first-beat latency and with random gaps, and answers SLVERR on the beat that reads the case's error word. It checks that ``m_axi_arlen`` is at most 15, that a burst is 8-byte aligned, stays inside 4 KB and inside the image, that at most 4 bursts are outstanding, and that the AR signals hold while ``m_axi_arvalid`` waits for ``m_axi_arready``.
+   * - composer sink
+     - ``video_rst_n``
+     - Drives ``out_ready`` always 1, at random, or with stalls of 100 to 600 video clocks. It checks that ``out_valid``, ``out_data``, ``out_last`` and ``out_first`` hold while a beat waits, and compares every beat with the expected beats.
+
+A plane that the case flags as an error plane, or that a reset of the bench
+cuts short, may end after any prefix of its expected beats. The next beat
+must then carry ``out_first`` and start a later plane, and a plane that is
+not allowed to end early must deliver every beat. When the first beat of a
+run could belong to more than one plane, the sink keeps every plane that
+still matches until the beats tell them apart.
+
+The ports of a unit in reset are checked at every edge: ``cmd_ready``,
+``m_axi_arvalid`` and ``m_axi_rready`` are 0 while ``core_rst_n`` is asserted,
+``out_valid`` is 0 while ``video_rst_n`` is asserted, and ``cmd_ready`` is 0
+while the core side sees a video reset. After each reset the bench offers a
+command word and ``m_axi_arready`` (core) or ``out_ready`` (video) in the
+first cycle after release. No beat may reach the sink after a reset before a
+new descriptor has been taken, except the one beat that the video side
+already offered when a core reset alone reached it.
+
+A watchdog ends a run with ``BENCH FAIL`` when no command word, AXI transfer
+or output beat passes for 100,000 core clocks, and a run is limited to
+3,000,000 core clocks.
+
+Runs
+----
+
+A run is selected with ``+test=<run>``. ``+case=<case>`` replaces the run's
+case and ``+seed=<n>`` changes the random choices of the models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - Run
+     - Case
+     - Conditions
+     - Checks
+   * - ``workload``
+     - ``workload``
+     - ``out_ready`` always 1, AXI first-beat latency 30 core clocks, no gaps
+     - exact output; prints ``FIGURE block_cycles``, the largest number of core clocks between the ``out_last`` beats of consecutive blocks from block 2 on, and fails above 528
+   * - ``edges``
+     - ``edges``
+     - random ``out_ready``, latency 8 to 60, the next plane's words offered only after the plane ends
+     - exact output with taps on tile and plane edges
+   * - ``chroma``
+     - ``chroma``
+     - random ``out_ready``, latency 20 to 40
+     - exact beat count and every ``out_last`` of 8-row blocks
+   * - ``residency``
+     - ``residency``
+     - as ``workload``
+     - tiles fetched again within a plane; new coefficients for the second plane
+   * - ``backpressure``
+     - ``workload``
+     - long ``out_ready`` stalls, latency 5 to 120, 25% R gaps, ``m_axi_arready`` at random
+     - exact output and stable output signals under stalls
+   * - ``malformed``
+     - ``malformed``
+     - random ``out_ready`` and AXI timing
+     - every malformed list ends in ``cmd_error`` without a hang, and the clean plane after it is exact
+   * - ``axi_error``
+     - ``axi_error``
+     - SLVERR on one tile beat
+     - ``cmd_error``, drain, and an exact plane after it
+   * - ``slots``
+     - ``slots32``, then ``slots33``
+     - as ``workload``
+     - exactly 32 live residencies run without error, 33 end in ``cmd_error`` without a hang
+   * - ``config``
+     - ``config``
+     - coefficient and base packets offered during the first plane
+     - ``cmd_ready`` stays 0, the first plane uses the old settings and the second the new
+   * - ``core_reset``
+     - ``workload``
+     - ``core_rst_n`` alone for 81 ns in mid-plane, with AXI bursts outstanding and the sink stalled for 60 to 140 core clocks, so a beat is held and the FIFO is not empty; the command source and the AXI slave are reset with it
+     - the held beat completes, no further beat of the lost plane appears, and the resent plane is exact from ``out_first``
+   * - ``video_reset``
+     - ``edges``
+     - ``video_rst_n`` alone for 81 ns in mid-plane, after the sink has stalled for 60 to 200 core clocks, then once more with no plane running while a command word is offered
+     - ``out_valid`` is 0 and no command word is taken during each reset, ``cmd_error`` rises and ``cmd_ready`` returns, and each resent plane is exact
+   * - ``both_resets``
+     - ``chroma``
+     - both resets together for 81 ns, eight times, at a random point of the plane, after a sink stall of up to 160 core clocks (0 to 16 beats in the FIFO), and at eight phases 1.68 ns apart across one video period
+     - no beat of a cut plane after the resets, and the final plane is exact
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Finding
+     - Coverage in the testbench
+   * - DR-1
+     - ``slots``: 32 live residencies give an exact plane without error, 33 give ``cmd_error`` without a hang. The ``slots32`` plane is not flagged as a throughput workload, since each of its blocks brings in up to 16 new tiles, so the bench does not measure its block time.
+   * - DR-2
+     - ``workload`` with blocks of up to 16 tiles, at most 4 new tiles a block and 30-clock AXI latency, prints ``FIGURE block_cycles``.
+   * - DR-3
+     - Not visible at the ports. An assertion in the RTL checks the 9-clock path and is active in every run.
+   * - DR-4
+     - ``chroma`` compares the exact beat count and each ``out_last``.
+   * - DR-5
+     - ``edges`` puts footprints with ``ix - 1`` a multiple of 4 on tile edges. The bank enable itself is checked by an assertion in the RTL.
+   * - DR-6
+     - ``core_reset`` resets the AXI slave and the command source with the core and offers a transfer in the first cycle after release.
+   * - DR-7
+     - ``core_reset``, ``video_reset`` and ``both_resets``, each at the minimum length, from a non-empty FIFO, with the last at eight phases across a pointer transfer.
+   * - DR-8
+     - ``malformed`` has lists with a use count one too low and one too high, each followed by a clean plane.
+   * - DR-9
+     - ``config``, and the ``cmd_ready`` check of every run.
+   * - DR-10, DR-11
+     - Timing and floorplan checks, not the testbench.
+   * - DR-12
+     - ``workload`` brings in at most ``DECODE_SAMPLES`` new tiles a block.

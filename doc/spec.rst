@@ -304,6 +304,13 @@ drain is complete and the FIFO's write side runs, ``cmd_ready`` rises again
 and the next plane starts cleanly, beginning with a beat that carries
 ``out_first``. Slots are cleared when that plane starts.
 
+The drain lasts at least 16 clocks and ends when the AXI reader has nothing
+outstanding, the decoder, prefetcher and read pipeline are idle and the FIFO's
+write side runs. The tile cache's write path reports a tile's completion 3
+clocks after the decoder's last write. A new plane needs at least the 5 words
+of a descriptor after ``cmd_ready`` rises, so such a completion always reaches
+the slot table before the next plane clears it.
+
 Command link
 ------------
 
@@ -380,8 +387,11 @@ list's end. The prefetcher reads each tile in one or more bursts of at most
 16 beats. List and tile bursts are interleaved, so list traffic never holds
 the decoder's data for more than 4 beats.
 
-``m_axi_rready`` is 0 only while the decoder's input FIFO (4 beats) is full
-and the next beat belongs to a tile.
+``m_axi_rready`` is a register. It falls only when the decoder's input FIFO
+(4 beats) and the 7-beat buffer in front of it are full, and it then holds
+back list beats too. A burst ends by its own beat count. ``m_axi_rlast`` is
+compared with that count, and a beat that arrives with no burst outstanding
+is an error and is discarded.
 
 Read pipeline
 -------------

@@ -40,6 +40,8 @@ module axi_reader (
 
   localparam KIND_LIST = 1'b0;
   localparam KIND_TILE = 1'b1;
+  // a registered ready needs three skid entries; seven let a backed-up burst complete
+  // sooner, so the next tile's first burst is requested earlier
   localparam SKID_DEPTH = 7;
   localparam [3:0] SKID_LIMIT = SKID_DEPTH;
 
@@ -101,7 +103,7 @@ module axi_reader (
   wire address_load = next_valid && (!m_axi_arvalid || m_axi_arready) && !plane_abort;
   wire next_drop = next_valid && plane_abort;
 
-  // read beat checks
+  // read beat checks; a burst ends by its own count, and rlast is only checked against it
   wire       queue_empty = queue_count == 3'd0;
   wire       head_kind = burst_kind[queue_read];
   wire [3:0] head_length = burst_length[{queue_read, 2'b00} +: 4];

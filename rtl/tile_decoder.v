@@ -24,6 +24,7 @@ module tile_decoder #(
 
   // stream positions count in units of 2 bits at 2 samples a step, else 4
   localparam UNIT = (DECODE_SAMPLES == 2) ? 2 : 4;
+  // the largest step plus 60 bits, so a beat always fits while a step waits for bits
   localparam BUFFER_BITS = 8 * DECODE_SAMPLES + 72;
   localparam [6:0] BUFFER_UNITS = (DECODE_SAMPLES == 2) ? 7'd44 : (DECODE_SAMPLES == 4) ? 7'd26 : 7'd34;
   localparam [5:0] BEAT_UNITS = (DECODE_SAMPLES == 2) ? 6'd32 : 6'd16;

@@ -42,6 +42,16 @@ not allowed to end early must deliver every beat. When the first beat of a
 run could belong to more than one plane, the sink keeps every plane that
 still matches until the beats tell them apart.
 
+A case can mark a plane as preceded by command errors. Its words then hold
+one bad packet between the lookahead packet and the descriptor, and only the
+plane's last packet starts it. The command source holds that descriptor back
+until ``cmd_error`` has risen and fails the run when it has not risen within
+64 core clocks. Until the descriptor is taken, ``m_axi_arvalid`` must stay 0,
+because an invalid descriptor starts nothing, and ``cmd_done`` may fall (an
+invalid descriptor clears it) but must not rise. The plane's expected beats
+come from the settings before the bad packet, so an exact plane shows that the
+packet changed nothing.
+
 The ports of a unit in reset are checked at every edge: ``cmd_ready``,
 ``m_axi_arvalid`` and ``m_axi_rready`` are 0 while ``core_rst_n`` is asserted,
 ``out_valid`` is 0 while ``video_rst_n`` is asserted, and ``cmd_ready`` is 0
@@ -71,7 +81,7 @@ case and ``+seed=<n>`` changes the random choices of the models.
      - Checks
    * - ``workload``
      - ``workload``
-     - ``out_ready`` always 1, AXI first-beat latency 30 core clocks, no gaps
+     - ``out_ready`` always 1, AXI first-beat latency 30 core clocks, no gaps; after block 0 and a block 1 with no new tiles, at most two new tiles a block
      - exact output; prints ``FIGURE block_cycles``, the largest number of core clocks between the ``out_last`` beats of consecutive blocks from block 2 on, and fails above 528
    * - ``edges``
      - ``edges``
@@ -102,9 +112,9 @@ case and ``+seed=<n>`` changes the random choices of the models.
      - as ``workload``
      - exactly 32 live residencies run without error, 33 end in ``cmd_error`` without a hang
    * - ``config``
-     - ``config``
-     - coefficient and base packets offered during the first plane
-     - ``cmd_ready`` stays 0, the first plane uses the old settings and the second the new
+     - ``config``, then ``commands``
+     - coefficient and base packets offered during the first plane; then a bad packet before each plane's descriptor (header types 0 and 5, lookahead 0 and 9, an unaligned camera base, and seven invalid descriptors that each break one field rule)
+     - ``cmd_ready`` stays 0, the first plane uses the old settings and the second the new; ``cmd_error`` rises after each bad packet and the plane after it is exact
    * - ``core_reset``
      - ``workload``
      - ``core_rst_n`` alone for 81 ns in mid-plane, with AXI bursts outstanding and the sink stalled for 60 to 140 core clocks, so a beat is held and the FIFO is not empty; the command source and the AXI slave are reset with it
@@ -130,7 +140,7 @@ Review findings
    * - DR-1
      - ``slots``: 32 live residencies give an exact plane without error, 33 give ``cmd_error`` without a hang. The ``slots32`` plane is not flagged as a throughput workload, since each of its blocks brings in up to 16 new tiles, so the bench does not measure its block time.
    * - DR-2
-     - ``workload`` with blocks of up to 16 tiles, at most 4 new tiles a block and 30-clock AXI latency, prints ``FIGURE block_cycles``.
+     - ``workload`` with blocks of up to 16 tiles, 30-clock AXI latency and two new tiles in every block of its window plane from block 2 on, prints ``FIGURE block_cycles``.
    * - DR-3
      - Not visible at the ports. An assertion in the RTL checks the 9-clock path and is active in every run.
    * - DR-4
@@ -144,8 +154,8 @@ Review findings
    * - DR-8
      - ``malformed`` has lists with a use count one too low and one too high, each followed by a clean plane.
    * - DR-9
-     - ``config``, and the ``cmd_ready`` check of every run.
+     - ``config``, and the ``cmd_ready`` check of every run. Command errors between planes are covered by the same run's ``commands`` case.
    * - DR-10, DR-11
      - Timing and floorplan checks, not the testbench.
    * - DR-12
-     - ``workload`` brings in at most ``DECODE_SAMPLES`` new tiles a block.
+     - ``workload`` brings in at most ``DECODE_SAMPLES`` (2) new tiles a block after block 0, the bound under which one sample per clock is promised.

@@ -19,6 +19,10 @@ CAMERA_BASES = [0x0010_0F40, 0x0020_0A08, 0x0030_0C80, 0x0050_0FF8]
 ERROR_PLANE = 1
 WORKLOAD_PLANE = 2
 CONFIG_OFFERED = 4
+COMMAND_ERRORS = 8
+
+# the top's decoder width; the workload brings in at most this many new tiles a block after block 0
+DECODE_SAMPLES = 2
 
 
 # source images
@@ -140,6 +144,25 @@ def window_corners(tx0, ty0, columns, rows):
     return (q11_5(x), q11_5(y), q11_5(x1), q11_5(y), q11_5(x), q11_5(y1), q11_5(x1), q11_5(y1))
 
 
+def step_corners(tx0, ty0, reach):
+    """Corners of a block that reads a 4x4 window of tiles but only the top reach tiles of its right column."""
+    x, y = TILE_WIDTH * tx0 + 2.0, TILE_HEIGHT * ty0 + 2.0
+    y1 = y + 16 * (4 * TILE_HEIGHT - 6.5) / 15
+    top, bottom = q11_5(y), q11_5(y1)
+
+    # the right edge moves in by one sample a row and leaves the right column at the first row
+    # whose taps reach tile row ty0 + reach
+    split = next((j for j in range(16) if (model.interpolate(top, top, bottom, bottom, 0, j) >> 5) + 2
+                  >= TILE_HEIGHT * (ty0 + reach)), 16)
+    edge = TILE_WIDTH * (tx0 + 3)
+
+    def right(j):
+        last_column = edge - 1.5 - (j - split + 1)
+        return x + (last_column - x) * 32 / 31
+
+    return (q11_5(x), top, q11_5(right(0)), top, q11_5(x), bottom, q11_5(right(16)), bottom)
+
+
 # case assembly
 
 class Case:
@@ -156,6 +179,7 @@ class Case:
         self.tile_spans = []
         self.widths = [0] * 16
         self.expected_errors = None
+        self.bad_words = []
 
     def add_camera(self, base, image):
         height, width = len(image), len(image[0])
@@ -190,11 +214,15 @@ class Case:
         self.list_cursor = (address + 8 * len(beats) + 0x1FF) & ~0xFF
         return address, len(beats)
 
-    def add_plane(self, plane, coefficients, bases, lookahead, flags=0):
+    def add_plane(self, plane, coefficients, bases, lookahead, flags=0, bad_packet=None):
         first = len(self.commands)
         self.commands += model.coefficient_packet(coefficients)
         self.commands += model.bases_packet(bases)
         self.commands += model.lookahead_packet(lookahead)
+        if bad_packet:
+            self.bad_words.append(len(self.commands))
+            self.commands += bad_packet
+            flags |= COMMAND_ERRORS
         self.commands += model.descriptor_packet(plane)
         self.planes.append([first, flags])
 
@@ -208,7 +236,7 @@ class Case:
 
 def run_case(case):
     results, command_errors = model.run_commands(case.commands, case.memory, case.error_word)
-    assert not command_errors, command_errors
+    assert [n for n, _ in command_errors] == case.bad_words, (case.name, command_errors)
     assert len(results) == len(case.planes)
     for result, (first, flags) in zip(results, case.planes):
         assert (result.error is not None) == bool(flags & ERROR_PLANE), (case.name, result.error)
@@ -248,20 +276,25 @@ def write_case(case, results, folder):
 # cases
 
 def workload_case():
-    case = Case("workload", "sustained throughput: blocks of 7 to 16 tiles, at most 4 new tiles each")
+    case = Case("workload", "sustained throughput: blocks of up to 16 tiles, at most %d new tiles each "
+                            "after block 0 and none in block 1" % DECODE_SAMPLES)
     base = CAMERA_BASES[0]
     case.add_camera(base, make_image(512, 288, 11))
     bases = [base, 0, 0, 0]
 
+    # a mild top-view map, scaled down until block 1 brings in no new tile and no later block more than
+    # DECODE_SAMPLES
     plane = Plane(128, 96, 512, 288, 0, 0)
-    corners = grid_from(projective(1.5, 2.0, 0.5, 1.5, -0.001, plane), plane)
+    corners = grid_from(projective(0.71, 0.52, 0.055, 0.86, -0.0011, plane, 35.6), plane)
     plane = case.with_list(plane, case.records(plane, 0, base, corners))
     case.add_plane(plane, catmull_rom_table(), bases, 4, WORKLOAD_PLANE)
 
-    # a smooth map cannot give 16 tiles with 4 new, so each block here reads a whole 4x4 window,
-    # one tile column or row on from the block before it
+    # a 4x4 window that moves one tile column every two blocks; the step block between two windows
+    # brings in the top DECODE_SAMPLES tiles of the new column and the next window the rest
     plane = Plane(128, 64, 512, 288, 0, 0)
-    corners = [window_corners(bx + 6, by + 8, 4, 4) for by in range(4) for bx in range(4)]
+    corners = [window_corners(4, 8, 4, 4)] * 2
+    for tx0 in range(5, 12):
+        corners += [step_corners(tx0, 8, DECODE_SAMPLES), window_corners(tx0, 8, 4, 4)]
     plane = case.with_list(plane, case.records(plane, 0, base, corners))
     case.add_plane(plane, smooth_table(), bases, 4, WORKLOAD_PLANE)
     return case
@@ -455,8 +488,45 @@ def config_case():
     return case
 
 
+def commands_case():
+    case = Case("commands", "a command error before each plane's descriptor leaves the settings unchanged")
+    first, second = CAMERA_BASES[1], CAMERA_BASES[2]
+    case.add_camera(first, make_image(128, 64, 91))
+    case.add_camera(second, make_image(128, 64, 92))
+    bases = [first, second, 0, 0]
+    plane = Plane(64, 32, 128, 64, 0, 0)
+    corners = grid_from(lambda u, v: (6.0 + 1.35 * u + 0.15 * v, 11.4 - 0.1 * u + 1.25 * v), plane)
+    settings = [(case.with_list(plane, case.records(plane, 0, first, corners)), catmull_rom_table(), 3),
+                (case.with_list(plane, case.records(plane, 1, second, corners)), smooth_table(), 6)]
+
+    def descriptor(plane, **fields):
+        return model.descriptor_packet(plane._replace(**fields))
+
+    # the unaligned camera 1 base would point at the other camera's image if it were taken
+    bad_packets = [
+        (0, lambda plane: [0x0000_0000]),
+        (1, lambda plane: [0x5000_0003]),
+        (0, lambda plane: model.lookahead_packet(0)),
+        (1, lambda plane: model.lookahead_packet(9)),
+        (1, lambda plane: model.bases_packet([second, first | 4, 0, 0])),
+        (0, lambda plane: descriptor(plane, out_width=48)),
+        (1, lambda plane: descriptor(plane, out_width=2080)),
+        (0, lambda plane: descriptor(plane, out_height=36)),
+        (1, lambda plane: descriptor(plane, src_width=144)),
+        (0, lambda plane: descriptor(plane, src_height=72)),
+        (1, lambda plane: descriptor(plane, list_address=plane.list_address + 4)),
+        (0, lambda plane: descriptor(plane, list_beats=3)),
+    ]
+    for choice, packet in bad_packets:
+        plane, table, lookahead = settings[choice]
+        case.add_plane(plane, table, bases, lookahead, bad_packet=packet(plane))
+    plane, table, lookahead = settings[1]
+    case.add_plane(plane, table, bases, lookahead)
+    return case
+
+
 CASE_BUILDERS = [workload_case, edges_case, chroma_case, residency_case, slots32_case, slots33_case,
-                 malformed_case, axi_error_case, config_case]
+                 malformed_case, axi_error_case, config_case, commands_case]
 
 
 # statistics
@@ -526,7 +596,9 @@ def check_purpose(case, results):
     """Fail when a change to a map or image takes away what the case is there to exercise."""
     statistics = [plane_statistics(result) for result in results]
     if case.name == "workload":
-        assert all(max(s["fetches"][1:]) <= 4 for s in statistics)
+        assert all(max(s["fetches"][1:]) <= DECODE_SAMPLES and s["fetches"][1] == 0 for s in statistics)
+        assert all(s["fetches"].count(DECODE_SAMPLES) >= s["blocks"] // 4 for s in statistics)
+        assert set(statistics[-1]["fetches"][2:]) == {DECODE_SAMPLES}
         assert max(max(s["tiles"]) for s in statistics) == 16
     if case.name == "edges":
         assert all(edge_statistics(results[0]).values())
@@ -537,6 +609,10 @@ def check_purpose(case, results):
         assert sum(statistics[0]["fetches"]) > len(tiles) and statistics[0]["live"] <= 32
     if case.name in ("slots32", "slots33"):
         assert statistics[-1]["live"] == 32
+    if case.name == "commands":
+        flagged = [flags & COMMAND_ERRORS for _, flags in case.planes]
+        assert len(case.bad_words) == len(results) - 1 and all(flagged[:-1]) and not flagged[-1]
+        assert all(result.error is None for result in results)
     assert all(case.widths[:9]), case.widths
 
 
@@ -560,6 +636,10 @@ def readme(entries):
               "expected beats of a plane that ends in an error are those of the blocks before the faulty",
               "block (and, for a tap in an unlisted tile, the complete beats before the faulty position).",
               "The engine may stop earlier, so any prefix of them is correct.", "",
+              "A plane can also hold one bad packet between its lookahead packet and its descriptor. The",
+              "packet is a command error, so ``cmd_error`` must rise before the descriptor is sent, and the",
+              "plane's beats are computed with the settings from before the bad packet. Such a plane",
+              "carries flag bit 3 and follows a plane that ends without error, or the start of the run.", "",
               ".. list-table:: meta.hex", "   :header-rows: 1", "",
               "   * - Word", "     - Contents"]
     for word, text in META_WORDS:
@@ -584,7 +664,8 @@ META_WORDS = [
     ("4 + 3p", "index of plane p's first command word"),
     ("5 + 3p", "number of plane p's beats in ``expected.hex``"),
     ("6 + 3p", "flags, with bit 0 set when the plane ends in an error, bit 1 when it is a sustained throughput "
-               "workload and bit 2 when configuration packets are offered while it runs"),
+               "workload, bit 2 when configuration packets are offered while it runs and bit 3 when command "
+               "errors come before its descriptor"),
 ]
 
 

@@ -14,8 +14,8 @@ from tile_codec import TileError, decode_tile, encode_tile
 BASE = 0x0010_0000
 
 
-def build(image, plane, corners, coefficients, records=None, lookahead=2):
-    """Memory and commands for one plane of camera 0, and the model's result."""
+def build(image, plane, corners, coefficients, records=None, lookahead=2, extra=()):
+    """Memory and commands for one plane of camera 0, and the model's result; extra words go before the descriptor."""
     memory = Memory()
     directory = {}
     offset = 0
@@ -31,7 +31,7 @@ def build(image, plane, corners, coefficients, records=None, lookahead=2):
     memory.write(0x1000, beats)
     plane = plane._replace(list_address=0x1000, list_beats=len(beats))
     commands = (model.coefficient_packet(coefficients) + model.bases_packet([BASE, 0, 0, 0])
-                + model.lookahead_packet(lookahead) + model.descriptor_packet(plane))
+                + model.lookahead_packet(lookahead) + list(extra) + model.descriptor_packet(plane))
     results, errors = model.run_commands(commands, memory)
     return results[0], records
 
@@ -181,6 +181,57 @@ class ProtocolTest(unittest.TestCase):
         result = self.alter(2, lambda e: e.fetch, tx=4)
         self.assertIsNotNone(result.error)
         self.assertEqual(result.error.block, 2)
+
+
+class CommandTest(unittest.TestCase):
+    def setUp(self):
+        self.plane = Plane(64, 32, 128, 64, 0x1000, 20)
+
+    def run_words(self, words):
+        memory = Memory()
+        memory.write(0x1000, [0] * 20)
+        return model.run_commands(words, memory)
+
+    def test_descriptor_field_rules(self):
+        self.assertTrue(model.descriptor_valid(self.plane))
+        for fields in ({"out_width": 48}, {"out_width": 2080}, {"out_width": 0}, {"out_height": 36},
+                       {"out_height": 1032}, {"src_width": 144}, {"src_width": 2080}, {"src_height": 72},
+                       {"src_height": 1040}, {"list_address": 0x1004}, {"list_beats": 3}):
+            self.assertFalse(model.descriptor_valid(self.plane._replace(**fields)), fields)
+
+    def test_unknown_header_is_taken_alone(self):
+        words = [0x5000_0003] + model.lookahead_packet(5) + [0x0000_0000]
+        results, errors = self.run_words(words)
+        self.assertEqual(results, [])
+        self.assertEqual([n for n, _ in errors], [0, 2])
+
+    def test_bad_packets_change_nothing(self):
+        words = (model.bases_packet([0x100, 0x200, 0, 0]) + model.bases_packet([0x300, 0x404, 0, 0])
+                 + model.lookahead_packet(0) + model.lookahead_packet(9)
+                 + model.descriptor_packet(self.plane._replace(list_beats=3)))
+        results, errors = self.run_words(words)
+        self.assertEqual([n for n, _ in errors], [5, 10, 11, 12])
+        self.assertIn("camera 1", errors[0][1])
+
+        plane = Plane(64, 32, 128, 64, 0, 0)
+        image = make_cases.make_image(128, 64, 9)
+        corners = make_cases.grid_from(lambda u, v: (4 + 1.7 * u, 3 + 1.6 * v), plane)
+        table = make_cases.catmull_rom_table()
+        clean, _ = build(image, plane, corners, table)
+        bad = model.bases_packet([BASE | 4, 0, 0, 0]) + model.lookahead_packet(0) + [0x0000_0000]
+        result, _ = build(image, plane, corners, table, extra=bad)
+        self.assertIsNone(result.error)
+        self.assertEqual(result.beats, clean.beats)
+
+    def test_workload_blocks(self):
+        tiles = list_tool.block_tiles(make_cases.step_corners(5, 8, 2), 16, 512, 288)
+        expected = [(5 + c, 8 + r) for r in range(4) for c in range(4) if r < 2 or c < 3]
+        self.assertEqual(tiles, expected)
+        results = make_cases.run_case(make_cases.workload_case())
+        for result in results:
+            fetches = [sum(e.fetch for e in record.entries) for record in result.records]
+            self.assertLessEqual(max(fetches[1:]), make_cases.DECODE_SAMPLES)
+        self.assertEqual(set(fetches[2:]), {make_cases.DECODE_SAMPLES})
 
 
 if __name__ == "__main__":

@@ -12,6 +12,7 @@ module remap_tb;
   localparam int BURST_LIMIT = 4;
   localparam int BLOCK_CYCLES_LIMIT = 528;
   localparam int WATCHDOG_CYCLES = 100000;
+  localparam int COMMAND_ERROR_CYCLES = 64;
   localparam longint RUN_CYCLES_LIMIT = 3000000;
   localparam int FIFO_SLACK_BEATS = 18;
   localparam real VIDEO_PERIOD_NS = 13.47;
@@ -162,7 +163,7 @@ module remap_tb;
   int entry_words [0:ENTRY_DEPTH-1];
   int entry_base [0:ENTRY_DEPTH-1];
   int entry_beats [0:ENTRY_DEPTH-1];
-  bit [2:0] entry_flags [0:ENTRY_DEPTH-1];
+  bit [3:0] entry_flags [0:ENTRY_DEPTH-1];
   bit entry_cut [0:ENTRY_DEPTH-1];
   bit entry_expect_error [0:ENTRY_DEPTH-1];
 
@@ -277,11 +278,22 @@ module remap_tb;
   int unsigned core_random;
   int idle_cycles;
   int seen_sink_beats;
+  bit command_errors_pending;
+  bit command_error_seen;
+  bit command_done_allowed;
+  int command_error_wait;
 
+  function automatic bit at_descriptor();
+    return send_entry < entry_count && send_word == entry_words[send_entry] - 5;
+  endfunction
+
+  // a descriptor after command errors waits until cmd_error has risen
   function automatic bit source_may_offer();
     if (send_entry >= entry_count)
       return 1'b0;
     if (hold_between_planes && running_entry >= 0 && !entry_flags[running_entry][2])
+      return 1'b0;
+    if (entry_flags[send_entry][3] && at_descriptor() && !command_error_seen)
       return 1'b0;
     return 1'b1;
   endfunction
@@ -300,6 +312,16 @@ module remap_tb;
   task automatic take_word(input [31:0] word);
     if (word != command_words[entry_first_word[send_entry] + send_word])
       fail($sformatf("command word changed before it was taken (entry %0d word %0d)", send_entry, send_word));
+    // the rise of cmd_error can't be seen after a plane that itself ended in an error
+    if (send_word == 0 && entry_flags[send_entry][3]) begin
+      if (cmd_error && (last_started_entry < 0 || !(entry_may_cut(last_started_entry)
+                                                    || entry_expect_error[last_started_entry])))
+        fail($sformatf("cmd_error is already 1 before the command errors of plane %0d", entry_plane[send_entry]));
+      command_errors_pending = 1'b1;
+      command_error_seen = cmd_error;
+      command_done_allowed = cmd_done;
+      command_error_wait = 0;
+    end
     if (packet_remaining == 0) begin
       packet_type = int'(word[31:28]);
       case (packet_type)
@@ -313,7 +335,9 @@ module remap_tb;
     end
     send_word = send_word + 1;
 
-    if (packet_type == 1 && packet_remaining == 0) begin
+    // only the entry's last packet starts its plane; a descriptor before it is a command error
+    if (packet_type == 1 && packet_remaining == 0 && send_word == entry_words[send_entry]) begin
+      command_errors_pending = 1'b0;
       running_entry = send_entry;
       running_cycles = 0;
       started_count = send_entry + 1;
@@ -437,6 +461,9 @@ module remap_tb;
       rlast_drive = 1'b0;
       ar_waiting = 1'b0;
       idle_cycles = 0;
+      command_errors_pending = 1'b0;
+      command_error_seen = 1'b0;
+      command_error_wait = 0;
     end else if (core_in_reset) begin
       // first cycle after release: offer a command word and an AR handshake at once
       core_in_reset = 1'b0;
@@ -492,6 +519,24 @@ module remap_tb;
       core_random = xorshift(core_random);
       arready_drive = burst_count < BURST_DEPTH && core_random % 100 < arready_percent;
 
+      // command errors before a descriptor: cmd_error rises, cmd_done may only fall, and no plane starts
+      if (command_errors_pending) begin
+        if (cmd_error)
+          command_error_seen = 1'b1;
+        if (m_axi_arvalid)
+          fail($sformatf("m_axi_arvalid is 1 between the command errors and the descriptor of plane %0d",
+                         entry_plane[send_entry]));
+        if (cmd_done && !command_done_allowed)
+          fail($sformatf("cmd_done rose after the command errors of plane %0d", entry_plane[send_entry]));
+        command_done_allowed = command_done_allowed && cmd_done;
+        if (at_descriptor() && !command_error_seen) begin
+          command_error_wait = command_error_wait + 1;
+          if (command_error_wait > COMMAND_ERROR_CYCLES)
+            fail($sformatf("cmd_error did not rise within %0d core clocks of the command errors of plane %0d",
+                           COMMAND_ERROR_CYCLES, entry_plane[send_entry]));
+        end
+      end
+
       // status levels
       if (done_check_pending) begin
         done_check_pending = 1'b0;
@@ -515,7 +560,8 @@ module remap_tb;
           status_done = cmd_done;
           status_error = cmd_error;
         end
-      end else if (status_known && running_entry < 0 && (cmd_done != status_done || cmd_error != status_error)) begin
+      end else if (status_known && running_entry < 0 && !command_errors_pending
+                   && (cmd_done != status_done || cmd_error != status_error)) begin
         fail("cmd_done or cmd_error changed while no plane ran");
       end
 
@@ -729,7 +775,7 @@ module remap_tb;
   // schedule
 
   task automatic append_entry(input int plane, input int first_word, input int words, input int base,
-                              input int beats, input bit [2:0] flags);
+                              input int beats, input bit [3:0] flags);
     if (entry_count >= ENTRY_DEPTH)
       fail("too many planes in one run");
     entry_plane[entry_count] = plane;
@@ -787,7 +833,7 @@ module remap_tb;
         fail($sformatf("case %s: more than %0d expected beats", name, EXPECTED_DEPTH));
       if (beats > 0 && (!expected[base][65] || !expected[base + beats - 1][64]))
         fail($sformatf("case %s: plane %0d does not start with out_first and end with out_last", name, p));
-      append_entry(p, first_word, words, base, beats, meta[6 + 3 * p][2:0]);
+      append_entry(p, first_word, words, base, beats, meta[6 + 3 * p][3:0]);
       base = base + beats;
     end
     $display("case %s: %0d planes, %0d beats, %0d command words", name, plane_total, base, word_total);
@@ -960,7 +1006,11 @@ module remap_tb;
       latency_max = 120;
       axi_gap_percent = 25;
       arready_percent = 50;
-    end else if (test_name == "malformed" || test_name == "axi_error" || test_name == "config") begin
+    end else if (test_name == "malformed" || test_name == "axi_error") begin
+      cmd_gap_percent = 0;
+    end else if (test_name == "config") begin
+      case_names[1] = "commands";
+      case_total = 2;
       cmd_gap_percent = 0;
     end else if (test_name == "slots") begin
       case_names[0] = "slots32";

@@ -161,15 +161,22 @@ module axi_reader (
       queue_count <= queue_count + {2'b00, commit} - {2'b00, burst_end} - {2'b00, next_drop};
   end
 
-  always @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      burst_kind <= 4'd0;
-      burst_length <= 16'd0;
-    end else if (commit) begin
-      burst_kind[queue_write] <= commit_tile;
-      burst_length[{queue_write, 2'b00} +: 4] <= commit_length;
+  // one register per queue entry, so that each write is a plain enable
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : g_burst
+      always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          burst_kind[entry] <= 1'b0;
+          burst_length[4*entry +: 4] <= 4'd0;
+        end else if (commit && queue_write == entry) begin
+          burst_kind[entry] <= commit_tile;
+          burst_length[4*entry +: 4] <= commit_length;
+        end
+      end
     end
-  end
+  endgenerate
 
   // next burst
   always @(posedge gated_clk or negedge rst_n) begin

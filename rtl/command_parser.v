@@ -186,17 +186,26 @@ module command_parser (
     end
   end
 
-  // camera bases and lookahead
-  always @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_camera_base <= 128'd0;
-      cfg_lookahead <= 4'd2;
-    end else begin
-      if (base_word & base_aligned)
-        cfg_camera_base[32*payload_index[1:0] +: 32] <= word_data;
-      if (header_word & (header_type == 4'd4) & lookahead_ok)
-        cfg_lookahead <= word_data[3:0];
+  // camera bases
+  genvar camera;
+
+  generate
+    for (camera = 0; camera < 4; camera = camera + 1) begin : g_camera
+      always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n)
+          cfg_camera_base[32*camera +: 32] <= 32'd0;
+        else if (base_word & base_aligned & (payload_index[1:0] == camera))
+          cfg_camera_base[32*camera +: 32] <= word_data;
+      end
     end
+  endgenerate
+
+  // lookahead
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_lookahead <= 4'd2;
+    else if (header_word & (header_type == 4'd4) & lookahead_ok)
+      cfg_lookahead <= word_data[3:0];
   end
 
   // coefficient writes

@@ -29,10 +29,16 @@ module output_packer (
   );
 
   // each sample goes to its own lane, so a beat cut short by an abort is overwritten by the next plane
-  always @(posedge gated_clk) begin
-    if (sample_valid)
-      beat[8*sample_lane +: 8] <= sample;
-  end
+  genvar lane;
+
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+      always @(posedge gated_clk) begin
+        if (sample_valid && sample_lane == lane)
+          beat[8*lane +: 8] <= sample;
+      end
+    end
+  endgenerate
 
   // beat register (edge 8)
   always @(posedge gated_clk or negedge rst_n) begin

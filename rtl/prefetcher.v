@@ -395,7 +395,7 @@ module prefetcher (
           end else if (entry_wait) begin
             phase <= PHASE_LOOKUP;
           end else begin
-            building_valid[entry_index] <= 1'b1;
+            building_valid <= building_valid | (16'd1 << entry_index);
             entry_number <= entry_number + 5'd1;
             if (entry_number == record_count - 5'd1)
               phase <= PHASE_CLOSE;

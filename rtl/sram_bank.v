@@ -9,7 +9,8 @@ module sram_bank (
   output [31:0] read_data
 );
 
-  // the select registers hold the active-low pin values, so each pin is driven straight from its flop
+  // the select registers hold the active-low pin values, so each pin is driven straight from its flop;
+  // keep stops synthesis from sharing one pin register between banks
   reg        read_select;
   reg [1:0]  read_address_north;
   reg [4:0]  read_address_east;
@@ -22,6 +23,7 @@ module sram_bank (
   wire [31:0] sram_read_data;
 
   // read port, north-east corner
+  (* keep *)
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       read_select <= 1'b1;
@@ -29,21 +31,25 @@ module sram_bank (
       read_select <= !read_enable;
   end
 
+  (* keep *)
   always @(posedge clk) begin
     read_address_north <= read_address[1:0];
   end
 
   // read port, east edge
+  (* keep *)
   always @(posedge clk) begin
     read_address_east <= read_address[6:2];
   end
 
   // read port, south edge
+  (* keep *)
   always @(posedge clk) begin
     read_address_south <= read_address[8:7];
   end
 
   // write port, west edge
+  (* keep *)
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       write_select <= 2'b11;
@@ -51,20 +57,24 @@ module sram_bank (
       write_select <= {2{!write_enable}};
   end
 
+  (* keep *)
   always @(posedge clk) begin
     write_address_west <= write_address[8:2];
   end
 
   // write port, south edge
+  (* keep *)
   always @(posedge clk) begin
     write_address_south <= write_address[1:0];
   end
 
+  (* keep *)
   always @(posedge clk) begin
     write_data_south <= write_data;
   end
 
   // read data capture
+  (* keep *)
   always @(posedge clk) begin
     read_capture <= sram_read_data;
   end

@@ -1,0 +1,18 @@
+set core_period 12.0
+set video_period 13.47
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name video_clk -period $video_period [get_ports video_clk]
+
+# scan_en and test_mode stay free here, so that the flow repairs the shift
+# paths for hold and the reset bypass for recovery together with the
+# functional paths
+
+source constraints/remap_common.sdc
+
+# scan_en and test_mode hold one value in each sign-off mode and change only
+# between test phases. Left free here, they reach both clock domains, so one
+# core period bounds them instead of a single clock.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_en test_mode}]
+# they change only while no capture is under way, so hold is not checked
+set_false_path -hold -from [get_ports {scan_en test_mode}]

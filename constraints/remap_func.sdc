@@ -1,0 +1,10 @@
+set core_period 12.0
+set video_period 13.47
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name video_clk -period $video_period [get_ports video_clk]
+
+# functional mode: scan shift off and the reset synchronizers in use
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+source constraints/remap_common.sdc

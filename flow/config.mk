@@ -1,0 +1,63 @@
+export DESIGN_NAME = remap
+export DESIGN_NICKNAME = remap
+export PLATFORM = sky130hd
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# design
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE = $(PROJECT_DIR)/constraints/remap_flow.sdc
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                         $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12000
+
+# floorplan
+export FLOW_SETUP_TCL = $(FLOW_DIR)/setup.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/power_sources.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/macro_registers.tcl
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.50
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+export SKIP_REPORT_METRICS = 1
+
+# stages rerun when their hook scripts or the constraints change
+FLOW_STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+$(FLOW_STAGE_RESULTS)/1_2_yosys.v: $(SDC_FILE)
+$(FLOW_STAGE_RESULTS)/1_synth.odb: $(PROJECT_DIR)/constraints/remap_common.sdc
+$(FLOW_STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan.tcl
+$(FLOW_STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/power_sources.tcl
+$(FLOW_STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/macro_registers.tcl
+$(FLOW_STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/legalize.tcl

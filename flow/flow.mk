@@ -1,0 +1,40 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/remap/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/remap/base
+FLOW_CORES ?= 8
+FLOW_VIEWS = $(addprefix build/views/,sky130_sram_2kbyte_1rw1r_32x512_8.lef sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             sky130_sram_1kbyte_1rw1r_32x256_8.lef sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib)
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+            WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+FLOW_OPENROAD = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) openroad -no_splash -threads $(FLOW_CORES) -exit
+
+.PHONY: views synth floorplan place check-floorplan early
+
+views: $(FLOW_VIEWS)
+
+$(FLOW_VIEWS) &: scripts/make_views.tcl
+	tclsh scripts/make_views.tcl build/views
+
+synth: views
+	$(FLOW_MAKE) synth
+	$(FLOW_OPENROAD) -log $(FLOW_REPORTS)/synth_cells.txt flow/report_synth.tcl
+
+floorplan: synth
+	$(FLOW_MAKE) floorplan
+
+# through global placement and repair, then the flow's own checks
+place: floorplan
+	$(FLOW_MAKE) place
+	$(FLOW_OPENROAD) -log $(FLOW_REPORTS)/place_timing.txt flow/report_place.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_RESULTS) FLOW_IMAGE=$(FLOW_WORK)/place.png \
+	  openroad -no_splash -gui -exit flow/image.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_REPORTS)/place_check.txt flow/check_place.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_REPORTS)/floorplan_check.txt scripts/check_floorplan.tcl
+
+check-floorplan:
+	$(FLOW_OPENROAD) -log $(FLOW_REPORTS)/floorplan_check.txt scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/remap.toml --early $(FLOW_RESULTS)/3_place.odb

@@ -1,0 +1,285 @@
+# usage: FLOW_RESULTS=DIR openroad -exit scripts/check_floorplan.tcl
+# CHECK_DB names another placed database than DIR/3_place.odb.
+source flow/setup.tcl
+
+set failures 0
+proc check {ok message} {
+  global failures
+  if {$ok} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+
+proc box_microns {box} {
+  return [list [remap::microns [$box xMin]] [remap::microns [$box yMin]] \
+            [remap::microns [$box xMax]] [remap::microns [$box yMax]]]
+}
+
+set placed_db $::env(FLOW_RESULTS)/3_place.odb
+if {[info exists ::env(CHECK_DB)]} {
+  set placed_db $::env(CHECK_DB)
+}
+read_db $placed_db
+set block [remap::block]
+
+# flow settings
+set config [read [open flow/config.mk]]
+foreach {name expected} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4 IO_PLACER_H met3 IO_PLACER_V met2} {
+  set found [regexp -line "^export $name = (\\S+)" $config -> value]
+  check [expr {$found && $value eq $expected}] "flow setting $name is $expected"
+}
+
+# outline
+lassign [remap::core] core_x0 core_y0 core_x1 core_y1
+lassign [remap::die] die_x0 die_y0 die_x1 die_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(FLOW_RESULTS)/1_synth.odb
+set synth_area 0.0
+set units [[[$synth_db getChip] getBlock] getDbUnitsPerMicron]
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set utilization [expr {$synth_area / ($core_width * $core_height)}]
+check [expr {abs($utilization - $remap::utilization) < 0.005}] \
+  [format "utilization %.2f%% (synthesized cells and macros over the core), target %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $remap::utilization}]]
+check [expr {abs($core_width / $core_height - 2.0) < 0.01}] \
+  [format "core %.2f x %.2f um, twice as wide as tall" $core_width $core_height]
+
+# B0 outline: the core narrows to 43/48 of its width
+set b0_core_x1 [expr {$core_x0 + $core_width * $remap::utilization / $remap::b0_utilization}]
+set b0_die_x1 [expr {min($b0_core_x1 + $remap::margin_x, $remap::b0_limit_x)}]
+puts [format "note  B0 core ends at x = %.1f um, west, north and south pins stay within x = %.1f um" $b0_core_x1 $b0_die_x1]
+
+# macro rows and orientation
+set bank_height [remap::microns [[[$block findInst [[dict get [remap::banks] 0] getName]] getMaster] getHeight]]
+set previous_x1 {}
+dict for {index inst} [remap::banks] {
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  set name [$inst getName]
+  set north [expr {$index < 4}]
+  set orient [$inst getOrient]
+  check [expr {$orient eq ($north ? "MX" : "R0")}] \
+    "bank $index in the [expr {$north ? "north" : "south"} ] row, oriented $orient, read port to the channel"
+  set inset [expr {$north ? $core_y1 - $y1 : $y0 - $core_y0}]
+  check [expr {abs($inset - $remap::bank_inset) <= $remap::macro_grid / 2}] \
+    [format "bank %d inset %.2f um from the core edge" $index $inset]
+  set column [expr {$index % 4}]
+  set planned_x [remap::bank_column_x $column]
+  check [expr {abs($x0 - $planned_x) < 0.5}] [format "bank %d at x = %.2f um, column %d" $index $x0 $column]
+  set offset [expr {fmod($y1 - $remap::macro_grid_offset, $remap::macro_grid)}]
+  check [expr {$offset < 0.01 || $offset > $remap::macro_grid - 0.01}] \
+    [format "bank %d top edge %.3f um on the %.1f um grid plus %.1f" $index $y1 $remap::macro_grid $remap::macro_grid_offset]
+  check [expr {$x1 <= $b0_core_x1}] [format "bank %d ends at x = %.1f um, inside the B0 core" $index $x1]
+}
+set list_y {}
+dict for {half inst} [remap::list_macros] {
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  lappend list_y $y0
+  set bank_south_top [expr {$core_y0 + $remap::bank_inset + $bank_height}]
+  set bank_north_bottom [expr {$core_y1 - $remap::bank_inset - $bank_height}]
+  check [expr {[$inst getOrient] eq "R0" && $y0 > $bank_south_top && $y1 < $bank_north_bottom && $x1 < [remap::center_gap_x]}] \
+    [format "list buffer %s in the west of the channel at %.1f %.1f, R0" $half $x0 $y0]
+  check [expr {$x1 <= $b0_core_x1}] [format "list buffer %s inside the B0 core" $half]
+}
+check [expr {[lindex $list_y 0] == [lindex $list_y 1]}] "list buffer macros side by side"
+
+# keep-outs: no standard cell and no row within the halo of a macro
+set halo_dbu [remap::dbu $remap::halo]
+set intrusions 0
+foreach macro [remap::macros] {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $halo_dbu}]
+  set y0 [expr {[$box yMin] - $halo_dbu}]
+  set x1 [expr {[$box xMax] + $halo_dbu}]
+  set y1 [expr {[$box yMax] + $halo_dbu}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $x1 && $x0 < [$row_box xMax] && [$row_box yMin] < $y1 && $y0 < [$row_box yMax]} {
+      incr intrusions
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMin] < $x1 && $x0 < [$cell xMax] && [$cell yMin] < $y1 && $y0 < [$cell yMax]} {
+      incr intrusions
+    }
+  }
+}
+check [expr {$intrusions == 0}] "no row or cell within the ${remap::halo} um keep-out of a macro ($intrusions found)"
+
+# pins by edge
+set band_y [expr {($core_y0 + $core_y1) / 2.0}]
+set gap_x0 [expr {[remap::center_gap_x] - $remap::bank_gap / 2.0}]
+set gap_x1 [expr {[remap::center_gap_x] + $remap::bank_gap / 2.0}]
+set plan [list \
+  {m_axi_*} west [expr {$band_y - 250}] [expr {$band_y + 250}] \
+  {cmd_*} north $gap_x0 $gap_x1 \
+  {core_clk core_rst_n scan_en test_mode scan_in* scan_out*} south $gap_x0 $gap_x1 \
+  {video_clk video_rst_n} south [remap::bank_east_x] $remap::b0_limit_x \
+  {out_*} east [expr {$band_y - 250}] [expr {$band_y + 250}]]
+set planned {}
+foreach {patterns edge low high} $plan {
+  set misplaced {}
+  set count 0
+  foreach pattern $patterns {
+    foreach name [remap::ports $pattern] {
+      incr count
+      dict set planned $name 1
+      set bterm [$block findBTerm $name]
+      set pin [lindex [$bterm getBPins] 0]
+      set box [$pin getBBox]
+      lassign [box_microns $box] x0 y0 x1 y1
+      set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+      switch $edge {
+        west {set ok [expr {$x0 == $die_x0 && $y0 >= $low && $y1 <= $high}]}
+        east {set ok [expr {$x1 == $die_x1 && $y0 >= $low && $y1 <= $high}]}
+        north {set ok [expr {$y1 == $die_y1 && $x0 >= $low && $x1 <= $high}]}
+        south {set ok [expr {$y0 == $die_y0 && $x0 >= $low && $x1 <= $high}]}
+      }
+      if {$layer ni $remap::pin_layers} {
+        set ok 0
+      }
+      if {$edge ne "east" && $x1 > $b0_die_x1} {
+        set ok 0
+      }
+      if {!$ok} {
+        lappend misplaced [format "%s (%s, %.1f %.1f)" $name $layer $x0 $y0]
+      }
+    }
+  }
+  check [expr {$count > 0 && ![llength $misplaced]}] \
+    "$count pins $patterns on the $edge edge in their band, on [join $remap::pin_layers /][expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 4] {, }]" : ""}]"
+}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {![dict exists $planned [$bterm getName]]} {
+    lappend unplanned [$bterm getName]
+  }
+}
+check [expr {![llength $unplanned]}] "every signal pin in the pin plan [lrange $unplanned 0 4]"
+
+# macro pin registers, by the shortest distance between the two pins
+# (address and select within reach, data within reach)
+proc register_distances {patterns} {
+  set distances {}
+  foreach macro [remap::macros] {
+    foreach pattern $patterns {
+      foreach pair [remap::pin_registers $macro $pattern] {
+        lassign $pair pin_name register
+        set net [[$macro findITerm $pin_name] getNet]
+        foreach iterm [$register getITerms] {
+          if {[$iterm getNet] eq $net} {
+            set register_box [remap::pin_box $register [[$iterm getMTerm] getName]]
+          }
+        }
+        set gap [remap::box_gap $register_box [remap::pin_box $macro $pin_name]]
+        lappend distances [list [remap::microns $gap] \
+                             "[$register getName] to [$macro getName]/$pin_name"]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 0 $distances]
+}
+
+proc undriven_pins {patterns} {
+  set found {}
+  foreach macro [remap::macros] {
+    foreach iterm [$macro getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {[$iterm getIoType] ne "INPUT"} continue
+      foreach pattern $patterns {
+        if {![string match $pattern $pin_name]} continue
+        set net [$iterm getNet]
+        set driver_register 0
+        set constant 0
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other getIoType] ne "OUTPUT"} continue
+            set driver [$other getInst]
+            if {[remap::is_register $driver]} {
+              set driver_register 1
+            } elseif {[string match sky130_fd_sc_hd__conb* [[$driver getMaster] getName]]} {
+              set constant 1
+            }
+          }
+        }
+        if {!$driver_register && !$constant} {
+          lappend found "[$macro getName]/$pin_name"
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set address_pins {addr* csb* web*}
+set undriven [undriven_pins $address_pins]
+check [expr {![llength $undriven]}] \
+  "every macro address and select pin driven straight from a register or tied [lrange $undriven 0 3]"
+set distances [register_distances $address_pins]
+set farthest [lindex $distances 0]
+set over {}
+foreach item $distances {
+  if {[lindex $item 0] > $remap::address_reach} {
+    lappend over [format "%s %.1f um" [lindex $item 1] [lindex $item 0]]
+  }
+}
+check [expr {[llength $distances] > 0 && ![llength $over]}] \
+  [format "%d address and select registers within %.0f um of their macro pins, farthest %.1f um%s" \
+    [llength $distances] $remap::address_reach [lindex $farthest 0] \
+    [expr {[llength $over] ? ": [join [lrange $over 0 3] {, }]" : ""}]]
+
+set distances [register_distances {dout1*}]
+set farthest [lindex $distances 0]
+set over {}
+foreach item $distances {
+  if {[lindex $item 0] > $remap::data_reach} {
+    lappend over [format "%s %.1f um" [lindex $item 1] [lindex $item 0]]
+  }
+}
+set capture_macros [llength [remap::macros]]
+check [expr {[llength $distances] >= 32 * $capture_macros && ![llength $over]}] \
+  [format "%d read data capture registers within %.0f um of the %d macros' data pins, farthest %.1f um%s" \
+    [llength $distances] $remap::data_reach $capture_macros [lindex $farthest 0] \
+    [expr {[llength $over] ? ": [join [lrange $over 0 3] {, }]" : ""}]]
+
+# scan
+set registers 0
+set plain {}
+set gates 0
+set free_gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sky130_fd_sc_hd__*dlclkp* $master]} {
+    incr gates
+    set test_enable [$inst findITerm SCE]
+    if {$test_enable eq "NULL" || [$test_enable getNet] eq "NULL"} {
+      lappend free_gates [$inst getName]
+    }
+    continue
+  }
+  if {![remap::is_register $inst]} continue
+  incr registers
+  if {![regexp {^sky130_fd_sc_hd__s[e]?df} $master]} {
+    lappend plain "[$inst getName] ($master)"
+  }
+}
+check [expr {$registers > 0 && ![llength $plain]}] \
+  "[expr {$registers - [llength $plain]}] of $registers registers are scan flops [lrange $plain 0 3]"
+check [expr {$gates > 0 && ![llength $free_gates]}] \
+  "$gates clock gates with a test enable on a net [lrange $free_gates 0 3]"
+
+if {$failures} {
+  puts "check_floorplan: $failures failures in $placed_db"
+  exit 1
+}
+puts "check_floorplan: passed for $placed_db"

@@ -1,0 +1,44 @@
+PYTHON ?= python3
+SIGNOFF ?= signoff
+NUM_CORES ?= 8
+BUILD := build
+
+.PHONY: ci lint model-test cases cases-check bench mutants model early check-floorplan signoff clean
+
+CI_STEPS := lint model-test cases-check bench place early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+lint:
+	verilator --lint-only -Wno-fatal -Wno-MULTITOP --top-module remap \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	  tb/kit_cells.v rtl/*.v
+
+model-test:
+	$(PYTHON) -m unittest -v model/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+cases-check:
+	$(PYTHON) model/make_cases.py --check
+
+bench:
+	$(SIGNOFF) run signoff/remap.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run signoff/remap.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+include model/murphi/murphi.mk
+include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*

@@ -3,9 +3,9 @@ SIGNOFF ?= signoff
 NUM_CORES ?= 8
 BUILD := build
 
-.PHONY: ci lint model-test cases cases-check bench mutants model early check-floorplan signoff clean
+.PHONY: ci lint model-test cases cases-check bench mutants clean
 
-CI_STEPS := lint model-test cases-check bench place early check-floorplan
+CI_STEPS := lint model-test cases-check mutants place check-floorplan-fault early
 
 ci:
 	@passed=0; failed=0; \

@@ -30,7 +30,7 @@ Models
      - Sends every plane's command words in order and holds ``cmd_valid`` and ``cmd_data`` until a word is taken. It checks that ``cmd_ready`` is 0 in the cycle after a descriptor's last word and stays 0 until the plane's last beat is written, and that ``cmd_done``, ``cmd_error`` and ``cmd_ready`` agree with how each plane ends.
    * - AXI read slave
      - ``core_rst_n``
-     - Answers over the case's 8 MiB memory image. It accepts up to 8 bursts, returns R beats in order after a first-beat latency and with random gaps, and answers SLVERR on the beat that reads the case's error word. It checks that ``m_axi_arlen`` is at most 15, that a burst is 8-byte aligned, stays inside 4 KB and inside the image, that at most 4 bursts are outstanding, and that the AR signals hold while ``m_axi_arvalid`` waits for ``m_axi_arready``.
+     - Answers over the case's 8 MiB memory image. It accepts up to 8 bursts, returns R beats in order after a first-beat latency and with random gaps, and answers SLVERR on the beat that reads the case's error word. It checks that ``m_axi_arlen`` is at most 15, that a burst is 8-byte aligned, stays inside 4 KB and inside the image, that at most 4 bursts are outstanding, and that the AR signals hold while ``m_axi_arvalid`` waits for ``m_axi_arready``. It takes each plane's list address and length from the case's descriptors and fails a burst that starts inside a list and ends past it, or that starts in the 256 bytes after a list, which the generator leaves unused.
    * - composer sink
      - ``video_rst_n``
      - Drives ``out_ready`` always 1, at random, or with stalls of 100 to 600 video clocks. It checks that ``out_valid``, ``out_data``, ``out_last`` and ``out_first`` hold while a beat waits, and compares every beat with the expected beats.
@@ -60,6 +60,12 @@ command word and ``m_axi_arready`` (core) or ``out_ready`` (video) in the
 first cycle after release. No beat may reach the sink after a reset before a
 new descriptor has been taken, except the one beat that the video side
 already offered when a core reset alone reached it.
+
+The ``defaults`` case holds no configuration packet, so its plane is only correct after a core
+reset. The ``core_reset`` run applies one with no plane running before it sends that case. Its
+coefficients are then all 0 and every sample is 0. Its map steps 33/32 of a sample per
+position, so every phase ``p`` meets ``px = py = p``, and a phase that kept its taps through the
+reset gives a sample above 0.
 
 A watchdog ends a run with ``BENCH FAIL`` when no command word, AXI transfer
 or output beat passes for 100,000 core clocks, and a run is limited to
@@ -102,7 +108,7 @@ case and ``+seed=<n>`` changes the random choices of the models.
    * - ``malformed``
      - ``malformed``
      - random ``out_ready`` and AXI timing
-     - every malformed list ends in ``cmd_error`` without a hang, and the clean plane after it is exact
+     - every malformed list ends in ``cmd_error`` without a hang, and the clean plane after it is exact; the last pair runs at lookahead 8, so blocks wait in the queue while later records are parsed
    * - ``axi_error``
      - ``axi_error``
      - SLVERR on one tile beat
@@ -116,9 +122,9 @@ case and ``+seed=<n>`` changes the random choices of the models.
      - coefficient and base packets offered during the first plane; then a bad packet before each plane's descriptor (header types 0 and 5, lookahead 0 and 9, an unaligned camera base, and seven invalid descriptors that each break one field rule)
      - ``cmd_ready`` stays 0, the first plane uses the old settings and the second the new; ``cmd_error`` rises after each bad packet and the plane after it is exact
    * - ``core_reset``
-     - ``workload``
-     - ``core_rst_n`` alone for 81 ns in mid-plane, with AXI bursts outstanding and the sink stalled for 60 to 140 core clocks, so a beat is held and the FIFO is not empty; the command source and the AXI slave are reset with it
-     - the held beat completes, no further beat of the lost plane appears, and the resent plane is exact from ``out_first``
+     - ``workload``, then ``defaults``
+     - ``core_rst_n`` alone for 81 ns in mid-plane, with AXI bursts outstanding and the sink stalled for 60 to 140 core clocks, so a beat is held and the FIFO is not empty; the command source and the AXI slave are reset with it. After the last plane, a second core reset with no plane running, then a plane sent with its descriptor alone
+     - the held beat completes, no further beat of the lost plane appears, and the resent plane is exact from ``out_first``; the plane after the second reset uses the settings after reset and is all 0
    * - ``video_reset``
      - ``edges``
      - ``video_rst_n`` alone for 81 ns in mid-plane, after the sink has stalled for 60 to 200 core clocks, then once more with no plane running while a command word is offered

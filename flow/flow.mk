@@ -38,3 +38,10 @@ check-floorplan:
 
 early: place
 	signoff run signoff/remap.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# the floorplan check must fail on a placed database with one bank turned over
+check-floorplan-fault: place
+	SOURCE_DB=$(FLOW_RESULTS)/3_place.odb TARGET_DB=$(FLOW_WORK)/fault_flipped.odb \
+	  openroad -no_splash -exit tests/faults/flip_bank.tcl
+	-CHECK_DB=$(FLOW_WORK)/fault_flipped.odb $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/floorplan_check_fault.txt scripts/check_floorplan.tcl
+	grep -q "^FAIL  bank 5 in the south row" $(FLOW_REPORTS)/floorplan_check_fault.txt

@@ -15,6 +15,7 @@ module remap_tb;
   localparam int COMMAND_ERROR_CYCLES = 64;
   localparam longint RUN_CYCLES_LIMIT = 3000000;
   localparam int FIFO_SLACK_BEATS = 18;
+  localparam int LIST_GUARD_BYTES = 256;
   localparam real VIDEO_PERIOD_NS = 13.47;
   localparam real RESET_NS = 81.0;
 
@@ -166,6 +167,11 @@ module remap_tb;
   bit [3:0] entry_flags [0:ENTRY_DEPTH-1];
   bit entry_cut [0:ENTRY_DEPTH-1];
   bit entry_expect_error [0:ENTRY_DEPTH-1];
+
+  // lists of the loaded case, as their descriptors give them
+  int list_total = 0;
+  longint list_start [0:ENTRY_DEPTH-1];
+  longint list_end [0:ENTRY_DEPTH-1];
 
   function automatic int unsigned xorshift(input int unsigned value);
     int unsigned x;
@@ -402,6 +408,16 @@ module remap_tb;
       fail($sformatf("burst at %h of %0d beats crosses 4 KB", address, length + 1));
     if (64'(address) + (64'(length) + 1) * 8 > 64'(MEMORY_DEPTH) * 8)
       fail($sformatf("burst at %h reads outside the memory image", address));
+
+    // no legitimate burst touches the unused band after a list
+    for (int l = 0; l < list_total; l++) begin
+      if (longint'(address) >= list_start[l] && longint'(address) < list_end[l]
+          && longint'(address) + (longint'(length) + 1) * 8 > list_end[l])
+        fail($sformatf("burst at %h of %0d beats reads past the end of the list at %h", address, length + 1,
+                       list_start[l]));
+      if (longint'(address) >= list_end[l] && longint'(address) < list_end[l] + LIST_GUARD_BYTES)
+        fail($sformatf("burst at %h starts after the end of the list at %h", address, list_start[l]));
+    end
     core_random = xorshift(core_random);
     latency = latency_min + int'(core_random % (latency_max - latency_min + 1));
     slot = (burst_head + burst_count) % BURST_DEPTH;
@@ -823,6 +839,7 @@ module remap_tb;
       fail($sformatf("case %s: %0d command words and %0d planes", name, word_total, plane_total));
 
     base = 0;
+    list_total = 0;
     for (int p = 0; p < plane_total; p++) begin
       first_word = int'(meta[4 + 3 * p]);
       words = (p + 1 < plane_total ? int'(meta[7 + 3 * p]) : word_total) - first_word;
@@ -831,22 +848,26 @@ module remap_tb;
         fail($sformatf("case %s: plane %0d does not end with a frame descriptor", name, p));
       if (base + beats > EXPECTED_DEPTH)
         fail($sformatf("case %s: more than %0d expected beats", name, EXPECTED_DEPTH));
-      if (beats > 0 && (!expected[base][65] || !expected[base + beats - 1][64]))
+      // an error plane may stop inside a block
+      if (beats > 0 && (!expected[base][65] || (!meta[6 + 3 * p][0] && !expected[base + beats - 1][64])))
         fail($sformatf("case %s: plane %0d does not start with out_first and end with out_last", name, p));
       append_entry(p, first_word, words, base, beats, meta[6 + 3 * p][3:0]);
+      list_start[list_total] = longint'(command_words[first_word + words - 2]);
+      list_end[list_total] = list_start[list_total] + 8 * longint'(command_words[first_word + words - 1][23:0]);
+      list_total = list_total + 1;
       base = base + beats;
     end
     $display("case %s: %0d planes, %0d beats, %0d command words", name, plane_total, base, word_total);
   endtask
 
-  task automatic apply_reset(input bit core_side, input bit video_side);
+  task automatic apply_reset(input bit core_side, input bit video_side, input bit resend = 1'b1);
     reset_serial = reset_serial + 1;
     for (int e = 0; e < started_count; e++)
       entry_cut[e] = 1'b1;
     if (video_side && !core_side && running_entry >= 0
         && sink_progress(running_entry) + 2 * FIFO_SLACK_BEATS < entry_beats[running_entry])
       entry_expect_error[running_entry] = 1'b1;
-    if (last_started_entry >= 0)
+    if (resend && last_started_entry >= 0)
       append_entry(entry_plane[last_started_entry], entry_first_word[last_started_entry],
                    entry_words[last_started_entry], entry_base[last_started_entry],
                    entry_beats[last_started_entry], entry_flags[last_started_entry]);
@@ -1023,6 +1044,8 @@ module remap_tb;
       arready_percent = 100;
     end else if (test_name == "core_reset") begin
       case_names[0] = "workload";
+      case_names[1] = "defaults";
+      case_total = 2;
       scenario = SCENARIO_CORE_RESET;
     end else if (test_name == "video_reset") begin
       case_names[0] = "edges";
@@ -1062,6 +1085,12 @@ module remap_tb;
     wait_complete();
 
     for (int c = 1; c < case_total; c++) begin
+      // the defaults case sends no configuration, so a core reset must first restore the settings
+      if (case_names[c] == "defaults") begin
+        #3.4;
+        apply_reset(1'b1, 1'b0, 1'b0);
+        repeat (20) core_wait();
+      end
       load_case(case_names[c]);
       wait_complete();
     end

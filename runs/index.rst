@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack is setup slack at ss_100C_1v60 with 5% derates (10% on the
+SRAM macros), the setup uncertainty and ideal clocks, from the flow's placed
+timing report. Hold is before any clock tree. Figures rest on the SRAM
+macros' typical-only timing view and are estimates. Overflow and DRC counts
+need global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - core_clk WNS / TNS (ns)
+     - video_clk WNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells, cell area (um2)
+     - Record
+   * - ``synth-1``
+     - ``dad2e24`` and earlier
+     - synthesis at widths 2, 4 and 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47,946 to 50,070
+     - First synthesis and decoder width
+   * - ``place-0``
+     - uncommitted RTL before ``8de508b``
+     - placement
+     - +0.518 / 0
+     - +2.138
+     - +0.314
+     - 
+     - 
+     - 49,140, 421,310
+     - Placement
+   * - ``place-1``
+     - ``53f5910``
+     - placement, clean checkout, CI script
+     - +0.823 / 0
+     - +2.251
+     - +0.311
+     - 
+     - 
+     - 49,261, 427,974
+     - Placement

@@ -6,32 +6,49 @@ time. It walks presorted per-block lists of compressed 32x16 source tiles,
 prefetches and decodes the tiles into eight SRAM banks, and filters every
 output sample with a separable 4x4 bicubic filter at one sample per clock. It
 is a flat sky130hd block (`remap`) at 83.3 MHz (12.0 ns) with an asynchronous
-74.25 MHz video clock on its output side, ten SRAM macros and about 48,000
+74.25 MHz video clock on its output side, ten SRAM macros and about 49,000
 standard cells.
 
 ![Placed remap, A0 outline](doc/layout_placed.png)
 
-The picture shows the placed A0 database of run `place-1` (banks in two rows
-around the central channel, list buffer in the west of the channel).
+The picture shows the placed A0 database of run `place-1` at commit `53f5910`:
+banks in two rows around the central channel, the list buffer in the west of
+the channel, and the output FIFO beside the east pins.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the
-flow through global and detailed placement exist; clock tree synthesis,
-routing, GDS, the B0 outline and a full sign-off run have not been done yet.
-Open items are listed in `tb/pending` and in the table below.
+The design is **not signed off**. The RTL, testbench, reference model,
+Murphi models, constraints and the flow through placement exist, and CI runs
+them on every change. Scan chains are inserted as scan flops but not
+stitched. Clock tree synthesis, routing, GDS, the B0 outline, the project's
+own scan, four-state and clock scripts, coverage and a full sign-off run have
+not been done yet. Open items are listed in `tb/pending` and in the table
+below. The design has one level, so flat timing across a hierarchy does not
+apply.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Block time, sustained workload | at most 528 core clocks | see below | bench `workload` |
-| Core clock setup slack, ss_100C_1v60, placed | at or above -0.60 ns at placement | see below | `place-1` |
-| Video clock setup slack, ss_100C_1v60, placed | at or above -0.67 ns at placement | see below | `place-1` |
-| Utilization at floorplan | 43% | 43.0% | `place-1` |
-| Outline | twice as wide as tall | 3,806.5 x 1,914.9 um die | `place-1` |
-| Core clock insertion delay / skew | 3.5 ns / 0.7 ns | not measured (no clock tree yet) | |
+| Block time, sustained workload | at most 528 core clocks | 513 | bench `workload`, `e73fb62` |
+| Core clock setup slack, ss_100C_1v60, placed, ideal clocks | at or above -0.60 ns at placement | +0.823 ns | `place-1`, `53f5910` |
+| Video clock setup slack, same conditions | at or above -0.67 ns at placement | +2.251 ns | `place-1`, `53f5910` |
+| Utilization at floorplan | 43% | 42.92% | `place-1`, `53f5910` |
+| Outline | twice as wide as tall | core 3,791.78 x 1,895.84 um | `place-1`, `53f5910` |
+| SRAM address pin registers (DR-10) | within about 10 um | 9.4 um at most | `place-1`, `53f5910` |
+| SRAM read capture registers (DR-11) | within 50 um | 19.0 um at most | `place-1`, `53f5910` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants`, `e73fb62` |
+| Core clock insertion delay / skew | 3.5 ns / 0.7 ns | not measured: no clock tree yet | |
 | Static IR drop per rail | 3% | not measured | |
-| Setup and hold at all corners, both modes | no negative slack | not measured (no routed database) | |
+| Setup and hold at all corners, both modes | no negative slack | not measured: no routed database | |
 | DRC, LVS, antennas | clean | not run | |
+
+Placed slack uses ideal clocks and the SRAM macros' typical-only timing view,
+so it is an estimate. The bench's workload figure comes from the RTL.
+
+The first synthesis gave 47,946 to 50,070 cells depending on the decoder
+width, all above the plan's 36,000, so `DECODE_SAMPLES` is 2, the width
+nearest that figure (runs, First synthesis and decoder width). The locked
+limits give a planned size of 72,000 cells, twice the requirements'
+estimate; that row is listed as open in `tb/pending`.
 
 ## Using it
 
@@ -43,8 +60,8 @@ needed only for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, model self-tests, case regeneration check, `signoff run --only lock,design,bench`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make bench` | the testbench under sign-off |
+| `make ci` | the test command: lint, model self-tests, case regeneration check, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks and the floorplan check, the floorplan check on a database with one bank turned over (it must fail), and `signoff run --early` on the placed database |
+| `make bench`, `make mutants` | the testbench, and the testbench with mutants, under sign-off |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make place` | synthesis, floorplan, power grid and placement under `build/flow` |
 | `make cases` | regenerate `tests/cases` from the reference model |

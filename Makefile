@@ -3,9 +3,9 @@ SIGNOFF ?= signoff
 NUM_CORES ?= 8
 BUILD := build
 
-.PHONY: ci lint model-test cases cases-check bench mutants clean
+.PHONY: ci lint model-test cases cases-check bench mutants unit-slots clean
 
-CI_STEPS := lint model-test cases-check mutants place check-floorplan-fault early
+CI_STEPS := lint model-test cases-check unit-slots mutants place check-floorplan-fault early
 
 ci:
 	@passed=0; failed=0; \
@@ -42,3 +42,23 @@ include flow/flow.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# unit bench of the prefetcher and slot table, with the cases of the slot protocol models
+SLOT_RUNS := random slot_limit refetch malformed late_done meet
+
+unit-slots:
+	mkdir -p $(BUILD)/unit/slots
+	iverilog -g2012 -o $(BUILD)/unit/slots/bench.vvp tb/slots/slot_bench.sv rtl/prefetcher.v rtl/slot_table.v rtl/clock_gate.v tb/kit_cells.v
+	@status=0; \
+	for run in $(SLOT_RUNS); do \
+	  $(PYTHON) tb/slots/slot_runs.py $$run 1 > $(BUILD)/unit/slots/$$run.txt; \
+	  vvp -n $(BUILD)/unit/slots/bench.vvp +run=$(BUILD)/unit/slots/$$run.txt > $(BUILD)/unit/slots/$$run.log; \
+	  echo "$$run: $$(grep BENCH $(BUILD)/unit/slots/$$run.log)"; \
+	  grep -q "BENCH PASS" $(BUILD)/unit/slots/$$run.log || status=1; \
+	done; \
+	for run in random slot_limit; do \
+	  vvp -n $(BUILD)/unit/slots/bench.vvp +run=$(BUILD)/unit/slots/$$run.txt +always_ready +latency=2 > $(BUILD)/unit/slots/$$run.ready.log; \
+	  echo "$$run, requests taken at once: $$(grep BENCH $(BUILD)/unit/slots/$$run.ready.log)"; \
+	  grep -q "BENCH PASS" $(BUILD)/unit/slots/$$run.ready.log || status=1; \
+	done; \
+	exit $$status

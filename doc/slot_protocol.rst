@@ -246,8 +246,9 @@ in clock *t + 1*, when the update is made.
 Bench cases
 -----------
 
-Each case was run on the two units together, with bench models of the list
-buffer, the tile reader and decoder, and the bank address generator. The bench
+Each case runs on the two units together (``make unit-slots``, also in CI),
+with bench models of the list buffer, the tile reader and decoder, and the
+bank address generator. The bench
 checks every handed-over block against its record and against the tile that
 each slot was last loaded with, and checks after a clean plane that every
 slot is free and no block is open.

@@ -270,8 +270,16 @@ by one.
 
 The prefetcher parses a new record only while fewer than ``lookahead`` blocks
 are parsed and not yet released. A fetch entry that finds no free slot waits.
-It is an error only when the block queue is empty and no block is being
-filtered, because no slot can then become free.
+It is an error only when no block is open, because no slot can then become
+free. A block is open from the parse of its last entry until its release
+reaches the slot table, so the block being filtered counts. The count of open
+blocks is sampled in the same clock as the lookup, so a release that lands in
+the clock of a retried lookup is seen by it.
+
+A release of a slot whose queued count is already 0 and a decode completion
+for a slot that is not loading change nothing. When a plane starts, only the
+slot states are cleared; the counts of a free slot are loaded when it is
+allocated.
 
 Every slot is cleared to free when a plane starts. When the last record of a
 plane has been parsed, a slot with a use count above zero is an error, and

@@ -165,3 +165,20 @@ Review findings
      - Timing and floorplan checks, not the testbench.
    * - DR-12
      - ``workload`` brings in at most ``DECODE_SAMPLES`` (2) new tiles a block after block 0, the bound under which one sample per clock is promised.
+
+Known simulation artefacts
+--------------------------
+
+Every run prints the kit SRAM model's warning "Writing and reading addr0 and
+addr1 simultaneously" a few times: twice at 6 ns from the list buffer macros
+and, in most runs, eight times (one for each bank, at address 0) at the first
+clock edge of the tile cache, about 2 us in. The bank and list buffer pin
+registers take their reset on the falling edge of the synchronized core
+reset. When that signal starts at 0 in simulation it has no falling edge, so
+these registers keep their random start values until their gated clock first
+ticks, and the SRAM model sees those values on its pins once. In silicon the
+reset is a level and the registers are cleared. Gate-level simulation under
+sign-off gives every reset an edge at power-on. The runs pass with the
+warning, but a start value that writes into a word the run later reads
+without rewriting it would show as a mismatch; none has been seen in the
+seeds run so far.

@@ -51,3 +51,13 @@ need global and detailed routing, which no run has reached yet.
      - 
      - 49,261, 427,974
      - Placement
+   * - ``cts-0``
+     - ``53f5910``
+     - stock clock tree (exploratory)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock tree, first look

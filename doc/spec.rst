@@ -361,7 +361,14 @@ command error and starts nothing.
 until the plane's last beat is written to the output FIFO, or until the drain
 after an error is complete. Coefficients, bases and lookahead therefore never
 change under a running plane. ``cmd_ready`` is also 0 while ``core_rst_n`` is
-asserted and while the FIFO's write side is stopped by a video reset.
+asserted and while the FIFO's write side is stopped by a video reset. The core
+side sees a video reset up to three core clocks after ``video_rst_n`` falls,
+so a word can still be taken in that time. A descriptor taken then starts a
+plane that ends at once with an error.
+
+An error in the same cycle as the write of a plane's last beat wins: the
+whole plane has reached the FIFO, but ``cmd_error`` rises, ``cmd_done`` does
+not, and ``cmd_ready`` waits for the drain.
 
 ``cmd_done`` and ``cmd_error`` are status levels. ``cmd_done`` rises in the
 cycle after a plane's last beat is written to the FIFO. ``cmd_error`` rises
@@ -395,11 +402,13 @@ list's end. The prefetcher reads each tile in one or more bursts of at most
 16 beats. List and tile bursts are interleaved, so list traffic never holds
 the decoder's data for more than 4 beats.
 
-``m_axi_rready`` is a register. It falls only when the decoder's input FIFO
-(4 beats) and the 7-beat buffer in front of it are full, and it then holds
-back list beats too. A burst ends by its own beat count. ``m_axi_rlast`` is
-compared with that count, and a beat that arrives with no burst outstanding
-is an error and is discarded.
+``m_axi_rready`` is a register. It falls only when the beats held in the
+7-beat buffer in front of the decoder's input FIFO (4 beats), with those that
+may still arrive before it takes effect, would fill that buffer, and it then
+holds back list beats too. A burst ends by its own beat count.
+``m_axi_rlast`` is compared with that count. A beat that arrives while no
+burst has been committed is an error and is discarded; a burst counts from the
+cycle it is committed to the AR pins, before the switch accepts it.
 
 Read pipeline
 -------------

@@ -28,8 +28,11 @@ Top level
      output [63:0] out_data,      output        out_last,     output out_first);
 
 ``scan_out`` is tied low and ``scan_in`` is unread in the RTL. The flow
-stitches the chains. Every output is driven by a register and every input
-goes to a register of its own near the pin.
+stitches the chains. Every output is driven by a register. Data inputs go to
+a register of their own near the pin. The handshake inputs ``out_ready``,
+``m_axi_arready``, ``cmd_valid`` and ``m_axi_rvalid`` also reach a few gates
+(next valid, pointer increment, clock-gate enables) in the same cycle,
+because a valid/ready sender must act on ready in the cycle it sees it.
 
 Plane configuration (``u_command_parser``)
 ------------------------------------------

@@ -22,7 +22,10 @@ Murphi models, constraints and the flow through placement exist, and CI runs
 them on every change. Scan chains are inserted as scan flops but not
 stitched. Clock tree synthesis, routing, GDS, the B0 outline, the project's
 own scan, four-state and clock scripts, coverage and a full sign-off run have
-not been done yet. Open items are listed in `tb/pending` and in the table
+not been done yet. A first look at the flow's stock clock tree gave 1.0 to
+5.8 ns of core clock latency at ss_100C_1v60, far from the 3.5 ns and 0.7 ns
+limits, so the plan's own tree is the next step (runs, Clock tree, first
+look). Open items are listed in `tb/pending` and in the table
 below. The design has one level, so flat timing across a hierarchy does not
 apply.
 
@@ -71,12 +74,12 @@ needed only for `make model`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; the top is `remap` |
-| `tb/` | top-level testbench and its open items |
+| `tb/` | top-level testbench, the prefetcher and slot table unit bench, and the open items |
 | `model/` | reference model, tile codec, list tool, case generator, Murphi models |
-| `tests/cases/` | generated bench cases |
+| `tests/` | generated bench cases, and the database fault for the floorplan check |
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow |
 | `flow/` | flow settings and Tcl scripts for each stage |
 | `scripts/` | run-time macro views and the floorplan check |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, unit interfaces, slot protocol models, testbench, design review |
+| `doc/` | specification, interface description, unit interfaces, slot protocol models, testbench, design review |
 | `runs/` | run table and records |

@@ -61,3 +61,13 @@ need global and detailed routing, which no run has reached yet.
      - 
      - 
      - Clock tree, first look
+   * - ``place-2``
+     - ``b491a6b``
+     - placement, clean checkout, CI script with mutants and the fault run
+     - +0.823 / 0
+     - +2.251
+     - +0.311
+     - 
+     - 
+     - 49,261, 427,974
+     - Placement

@@ -69,5 +69,11 @@ turned over (``tests/faults/flip_bank.tcl``). It failed on the bank's
 orientation and on the distances of its address and capture registers
 (424 um), as it should. CI repeats this run.
 
+Run ``place-2`` repeated the CI script from a clean checkout of ``b491a6b``
+with an empty home folder. All eight steps passed (lint, model tests, case
+check, the slot unit bench, the bench with mutants, placement, the floorplan
+check's fault run and the early sign-off run), and the placed figures equal
+those of ``place-1`` to the picosecond.
+
 Not run: clock tree synthesis, routing, extraction, and every sign-off check
 that needs them.

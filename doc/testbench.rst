@@ -55,11 +55,14 @@ packet changed nothing.
 The ports of a unit in reset are checked at every edge: ``cmd_ready``,
 ``m_axi_arvalid`` and ``m_axi_rready`` are 0 while ``core_rst_n`` is asserted,
 ``out_valid`` is 0 while ``video_rst_n`` is asserted, and ``cmd_ready`` is 0
-while the core side sees a video reset. After each reset the bench offers a
-command word and ``m_axi_arready`` (core) or ``out_ready`` (video) in the
-first cycle after release. No beat may reach the sink after a reset before a
-new descriptor has been taken, except the one beat that the video side
-already offered when a core reset alone reached it.
+while the core side sees a video reset. After each core release, with edge 1
+the first core edge after ``core_rst_n`` rises, ``cmd_ready`` must stay 0
+until edge 5 and ``m_axi_rready`` until edge 3, because the release passes the
+two-stage synchronizer before any unit leaves reset. After each reset the
+bench offers a command word and ``m_axi_arready`` (core) or ``out_ready``
+(video) in the first cycle after release. No beat may reach the sink after a
+reset before a new descriptor has been taken, except the one beat that the
+video side already offered when a core reset alone reached it.
 
 The ``defaults`` case holds no configuration packet, so its plane is only correct after a core
 reset. The ``core_reset`` run applies one with no plane running before it sends that case. Its
@@ -107,8 +110,8 @@ case and ``+seed=<n>`` changes the random choices of the models.
      - exact output and stable output signals under stalls
    * - ``malformed``
      - ``malformed``
-     - random ``out_ready`` and AXI timing
-     - every malformed list ends in ``cmd_error`` without a hang, and the clean plane after it is exact; the last pair runs at lookahead 8, so blocks wait in the queue while later records are parsed
+     - random ``out_ready`` and AXI timing; in the last plane the sink stalls for 600 core clocks and then holds ``out_ready`` at 1
+     - every malformed list ends in ``cmd_error`` without a hang, and the clean plane after it is exact; the seventh pair runs at lookahead 8, so blocks wait in the queue while later records are parsed; the last error plane fails on its first tap, so the faulty position is issued with nothing in flight, and after the stall of the plane that follows, the 16 FIFO words and the offered beat leave at 17 consecutive video edges
    * - ``axi_error``
      - ``axi_error``
      - SLVERR on one tile beat
@@ -165,6 +168,32 @@ Review findings
      - Timing and floorplan checks, not the testbench.
    * - DR-12
      - ``workload`` brings in at most ``DECODE_SAMPLES`` (2) new tiles a block after block 0, the bound under which one sample per clock is promised.
+
+Surviving mutants
+-----------------
+
+The sign-off mutation check, with its default draw, leaves three mutants
+alive. Two change nothing at the ports under any input that the
+specification allows, but the check's proof cannot show it, because it cuts
+the SRAM macros out and lets a reset last any time. The third changes the
+output, but no run reaches the condition that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 6
+     - ``write_busy`` in ``tile_cache`` is never set, so the cache clock can stop one edge after a word's select register is loaded.
+     - No effect. The word waits in the bank's pin registers and is written at the next gated edge, which comes no later than the edge that takes the tile's next word into the write lanes. A tile's last word travels with ``cache_write_done``, whose three-stage pipeline keeps the clock running until the macro has taken it, so every word of a tile is in its bank before the tile is reported complete. A slot is read only after its completion and written again only after the release of its last reader, so no read meets a delayed word. A core reset can drop a delayed word, but it also clears the slot table, and every slot is written in full before it is read again.
+   * - 18
+     - The write side's synchronizer of the read pointer has no reset.
+     - No effect with resets of the specified length. Its output is used only once ``write_run`` is 1, from edge 5 after the core release, and it then holds the read pointer sampled at edges 2 to 4. The read side clears its pointer within three video clocks of the core reset and keeps it at 0 until it sees the core side running again, after edge 3, so a core reset of at least 81 ns leaves the same zeros in all three stages as the reset does. A video reset clears the pointer at once. Only a core reset shorter than three video clocks could leave an old pointer in the stages.
+   * - 27
+     - ``start_emit`` in ``coord_interp`` ignores ``walk_advance``.
+     - Not reached. When a block starts from an idle walk in a cycle in which the address stage holds a position, the mutant drops the block's first position. With the walk idle, that stage can only hold one of the previous block's last three positions, and only for the one clock in which a beat already written to the FIFO is still counted as pending while the FIFO is at its credit limit, or in the clock before a video reset stops the plane, which is then discarded anyway. The next block must therefore become ready in exactly that clock while the sink keeps the FIFO full, and a full FIFO slows the walk so that the next block is usually ready long before. No run of the bench produces this coincidence, so the mutant is left as a survivor.
 
 Known simulation artefacts
 --------------------------

@@ -428,7 +428,7 @@ def remove_entry(records, block, tile):
 
 
 def malformed_case():
-    case = Case("malformed", "seven malformed lists, each followed by a clean list")
+    case = Case("malformed", "eight malformed lists, each followed by a clean list")
     base = CAMERA_BASES[1]
     image = make_image(128, 64, 61)
     case.add_camera(base, image)
@@ -484,15 +484,24 @@ def malformed_case():
     # index with other slots; in block 5 the tile at the last map index of block 4 is missing
     plane = Plane(256, 16, 128, 64, 0, 0)
     corners = [window_corners(2 * (n % 2), 0, 2, 4) for n in range(8)]
-    clean = case.records(plane, 1, base, corners)
-    last = clean[4].entries[-1]
-    tile = next((e.tx, e.ty) for e in clean[5].entries
-                if map_index((e.tx, e.ty), clean[5].entries) == map_index((last.tx, last.ty), clean[4].entries))
-    records = remove_entry(clean, 5, tile)
+    windows = case.records(plane, 1, base, corners)
+    last = windows[4].entries[-1]
+    tile = next((e.tx, e.ty) for e in windows[5].entries
+                if map_index((e.tx, e.ty), windows[5].entries) == map_index((last.tx, last.ty), windows[4].entries))
+    records = remove_entry(windows, 5, tile)
     assert map_index(tile, records[5].entries) == 13
     case.add_plane(case.with_list(plane, records), catmull_rom_table(), bases, 8, ERROR_PLANE)
-    case.add_plane(case.with_list(plane, clean), catmull_rom_table(), bases, 8)
+    case.add_plane(case.with_list(plane, windows), catmull_rom_table(), bases, 8)
     case.expected_errors += [("bank address generator", 5), None]
+
+    # missing tile at the plane's first tap, so the faulty position is issued with nothing in flight;
+    # the clean plane after it is the one in which the bench fills the output FIFO
+    x, y = model.position(clean[0].corners, 0, 0)
+    first_tile = (model.taps(x, 128)[0][0] // TILE_WIDTH, model.taps(y, 64)[0][0] // TILE_HEIGHT)
+    records = remove_entry(clean, 0, first_tile)
+    case.add_plane(case.with_list(clean_plane, records), catmull_rom_table(), bases, 3, ERROR_PLANE)
+    case.add_plane(clean_plane, catmull_rom_table(), bases, 3)
+    case.expected_errors += [("bank address generator", 0), None]
     return case
 
 

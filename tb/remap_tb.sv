@@ -18,6 +18,10 @@ module remap_tb;
   localparam int LIST_GUARD_BYTES = 256;
   localparam real VIDEO_PERIOD_NS = 13.47;
   localparam real RESET_NS = 81.0;
+  localparam int CMD_READY_RELEASE_EDGES = 5;
+  localparam int RREADY_RELEASE_EDGES = 3;
+  localparam int FIFO_WORDS = 16;
+  localparam int FILL_HOLD_CYCLES = 600;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -27,6 +31,7 @@ module remap_tb;
   localparam int SCENARIO_CORE_RESET = 1;
   localparam int SCENARIO_VIDEO_RESET = 2;
   localparam int SCENARIO_BOTH_RESETS = 3;
+  localparam int SCENARIO_FIFO_FILL = 4;
 
   // clocks
 
@@ -154,6 +159,7 @@ module remap_tb;
   bit judging = 1'b0;
   bit failed = 1'b0;
   bit sink_hold = 1'b0;
+  bit sink_burst = 1'b0;
   bit draining = 1'b0;
   int reset_serial = 0;
   longint core_cycle = 0;
@@ -217,6 +223,8 @@ module remap_tb;
   int quiet_cycles;
   bit hold_pending;
   bit [65:0] hold_beat;
+  bit burst_open;
+  int burst_beats;
 
   function automatic int sink_progress(input int e);
     if (run_active && candidate[e])
@@ -265,6 +273,21 @@ module remap_tb;
   always @(posedge video_clk) begin
     if (judging && !video_rst_n && out_valid)
       fail("out_valid is 1 while video_rst_n is asserted");
+  end
+
+  // no transfer before the synchronized release; edge 1 is the first edge after the pin rises
+  int core_release_edges = 0;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_release_edges = 0;
+    end else if (core_release_edges <= CMD_READY_RELEASE_EDGES) begin
+      core_release_edges = core_release_edges + 1;
+      if (judging && core_release_edges <= CMD_READY_RELEASE_EDGES && cmd_ready)
+        fail($sformatf("cmd_ready is 1 before edge %0d after the core release", CMD_READY_RELEASE_EDGES));
+      if (judging && core_release_edges <= RREADY_RELEASE_EDGES && m_axi_rready)
+        fail($sformatf("m_axi_rready is 1 before edge %0d after the core release", RREADY_RELEASE_EDGES));
+    end
   end
 
   // command source, AXI slave and status checks
@@ -622,7 +645,7 @@ module remap_tb;
     any = 1'b0;
     run_lowest = -1;
     for (int e = 0; e < entry_count; e++) begin
-      candidate[e] = reachable && e < started_count && expected_beat(e, 0) == beat;
+      candidate[e] = reachable && e < started_count && entry_beats[e] > 0 && expected_beat(e, 0) == beat;
       if (candidate[e] && !any)
         run_lowest = e;
       any = any | candidate[e];
@@ -697,7 +720,7 @@ module remap_tb;
   endfunction
 
   function automatic bit next_ready();
-    if (draining)
+    if (draining || sink_burst)
       return 1'b1;
     if (sink_hold)
       return 1'b0;
@@ -783,6 +806,17 @@ module remap_tb;
       end
       hold_pending = out_valid && !out_ready;
       hold_beat = beat;
+
+      // beats taken at consecutive edges once the sink is ready again
+      if (!sink_burst) begin
+        burst_open = 1'b1;
+        burst_beats = 0;
+      end else if (out_ready) begin
+        if (out_valid && burst_open)
+          burst_beats = burst_beats + 1;
+        else
+          burst_open = 1'b0;
+      end
       quiet_cycles = out_valid ? 0 : quiet_cycles + 1;
       out_ready_drive = next_ready();
     end
@@ -964,6 +998,26 @@ module remap_tb;
     end
   endtask
 
+  // after a long stall in the last plane the FIFO's words and the offered beat leave at consecutive edges
+  task automatic fifo_fill_scenario();
+    if (entry_beats[entry_count - 1] < 2 * FIFO_SLACK_BEATS + 2 * FIFO_WORDS)
+      fail($sformatf("plane %0d has too few beats to fill the FIFO", entry_plane[entry_count - 1]));
+    while (running_entry != entry_count - 1 || sink_progress(running_entry) < 2 * FIFO_SLACK_BEATS)
+      core_wait();
+    sink_hold = 1'b1;
+    repeat (FILL_HOLD_CYCLES) core_wait();
+    if (!(hold_pending && out_valid))
+      fail($sformatf("no beat offered after a stall of %0d core clocks", FILL_HOLD_CYCLES));
+    sink_burst = 1'b1;
+    sink_hold = 1'b0;
+    repeat (2 * FIFO_WORDS + 8) @(posedge video_clk);
+    if (burst_beats < FIFO_WORDS + 1)
+      fail($sformatf("%0d beats at consecutive video edges after the FIFO filled, expected %0d",
+                     burst_beats, FIFO_WORDS + 1));
+    $display("%0d beats at consecutive video edges after the FIFO filled", burst_beats);
+    sink_burst = 1'b0;
+  endtask
+
   task automatic wait_complete();
     while (send_entry < entry_count || running_entry >= 0 || status_settle > 0 || !status_known)
       core_wait();
@@ -1027,7 +1081,10 @@ module remap_tb;
       latency_max = 120;
       axi_gap_percent = 25;
       arready_percent = 50;
-    end else if (test_name == "malformed" || test_name == "axi_error") begin
+    end else if (test_name == "malformed") begin
+      cmd_gap_percent = 0;
+      scenario = SCENARIO_FIFO_FILL;
+    end else if (test_name == "axi_error") begin
       cmd_gap_percent = 0;
     end else if (test_name == "config") begin
       case_names[1] = "commands";
@@ -1080,6 +1137,7 @@ module remap_tb;
       SCENARIO_CORE_RESET: core_reset_scenario();
       SCENARIO_VIDEO_RESET: video_reset_scenario();
       SCENARIO_BOTH_RESETS: both_resets_scenario();
+      SCENARIO_FIFO_FILL: fifo_fill_scenario();
       default: ;
     endcase
     wait_complete();

@@ -18,7 +18,7 @@ ci:
 
 # everything from the sources to GDS, the project's own checks, then every
 # sign-off check in both modes at all corners
-SIGNOFF_STEPS := check-final scan-shift-final four-state clock-report clock-report-fault handoff signoff-all
+SIGNOFF_STEPS := check-final scan-shift-final four-state clock-report clock-report-fault handoff handoff-pins-fault handoff-sdc-fault signoff-all
 
 signoff: finish
 	@passed=0; failed=0; \
@@ -68,6 +68,7 @@ four-state-fault:
 
 include model/murphi/murphi.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

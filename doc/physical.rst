@@ -30,14 +30,10 @@ utilization                        42.92%
 die                                3,812.02 x 1,917.60 um
 =================================  ================================================
 
-For the B0 stepping a full-height strip at the east edge goes to the
-neighbouring block. The core keeps its height and narrows to 43/48 of its
-width, which raises the utilization from 43% to 48% (``b0_utilization``).
-For the outline above it then ends at x = 3,406.9 um (run ``place-1``).
-The bank array ends at x = 3,122.48 um and every west, north and south pin
-lies within x = 3,300 um (``b0_limit_x``), where it stays in both outlines.
-The east pins follow the new edge in the same order and heights,
-and the floorplan check holds the A0 database to these bounds.
+For the B0 stepping the core narrows from the east, as given in B0 outline
+below. The bank array ends at x = 3,122.48 um and every west, north and south
+pin lies within x = 3,300 um (``b0_limit_x``), where it stays in both
+outlines, and the floorplan check holds the A0 database to these bounds.
 
 Macros
 ------
@@ -178,52 +174,76 @@ Clock trees
 -----------
 
 ``flow/clock_tree.tcl`` builds the core tree before the flow's tree builder,
-and ``flow/post_cts.tcl`` finishes it. The root lies in the channel at the
-centre gap (1,636.2, 957.8 um), the middle of the array.
+and ``flow/post_cts.tcl`` finishes it. The tree is a buffered H-tree from the
+``core_clk`` pin at the south centre. A trunk runs north through the centre
+gap of the south bank row to the middle of the channel and along the channel
+to the core's middle, the root. From there one level runs north and one south
+to the middle of the channel's two bands beside the list buffer, and two
+levels run east and west along each band to eight nodes, each serving a
+quarter of the core's width in one half of its height. Every path from the
+root to a node has the same length and the same stages.
 
 =============  ==================  ==================================  ==================================================
 Stage          Cell                Placed                              Drives
 =============  ==================  ==================================  ==================================================
-pin buffers    clkbuf_16           two at the pin, 3 um into the core  the trunk buffers, alternately
-trunks         clkbuf_16           beside them, 8 um into the core     a wire up the centre gap to two arms or a far arm
-arms           clkinv_16           at the root, or up to 300 um out    spreaders of a few groups, or one repeater
-repeaters      clkinv_16           up to 350 um before a far group     the far group's loads
-spreaders      clkinv_8            centre of up to six loads, 200 um   its loads, at most about 0.08 pF
-gates, taps    sdlclkp, clkbuf_16  centre of a register group          a leaf tree from the tree builder
+pin buffer     clkbuf_16           at the pin, 3 um into the core      the trunk's first 608 um
+trunk          clkinv_16           half way up the trunk               the rest of the trunk to the root
+level 1        clkinv_16           two at the root                     340 um north or south to a band
+level 2        clkinv_16           at each band's middle               948 um east or west, one to three wires
+level 3        clkinv_16           at the level-2 ends                 474 um to a node, one to three wires
+arms           clkbuf_16           at the node                         a group of loads up to 0.28 pF
+far arms       clkinv_16 pair      at the node and half way            a group more than 1,100 um away
+gates, taps    sdlclkp_4, clkbuf   centre of a register group          at most 14 registers within 150 um
 =============  ==================  ==================================  ==================================================
 
-A gate's registers are split at the median into groups of at most 64 within
-500 um of half perimeter, none reaching more than 2 um into a macro both
-ways, so that no group lies on two sides of a macro. The gate serves the
-first group and a clone with the same enables each further one. Ungated
-registers are grouped alike behind tap buffers. Each macro clock pin is a
-group of its own, and its gate, clone or tap stands at the pin.
+Repeater spacing comes from the clock wire's resistance and capacitance at
+ss_100C_1v60. The flow's layer values give met3 and met4 0.157 ohm/um, with
+0.215 fF/um on met3 and 0.148 fF/um on met4, and met2 0.893 ohm/um. A
+``clkinv_16`` has 0.041 pF of input and, at ss_100C_1v60, an output
+transition of about 1.0 ns/pF. A stage that drives at most 0.29 pF therefore
+keeps its transition near 0.3 ns, 40% under the 0.5 ns limit, which leaves
+room for coupling on the extracted wires. With two ``clkinv_16`` inputs at
+the far end, 0.21 pF is left for wire, which is 950 um of met3. Over 950 um
+of met3 the wire's own resistance is 149 ohm, so its Elmore delay (0.5 RC)
+is 15 ps, about 5% of the stage. Wider wire would save little of that and
+add capacitance, so the tree uses the default width and spacing. On met2 the
+same wire has 848 ohm, a 55 ps Elmore delay and a far-end transition about
+0.12 ns slower, so the tree's nets are routed on met3 and met4 only
+(``set_routing_layers -clock``). The trunk (1,216 um) thus takes two stages,
+level 2 (948 um) one, and the other levels one.
 
-Three levels of H-tree splits cut the core into eight regions, whose loads
-form groups of at most six within 200 um. Groups join one arm while its
-estimated load (0.215 fF/um over the box from the root to its spreaders, plus
-21 fF per spreader) stays within 0.38 pF. A group that alone exceeds this is
-far, and its path runs along the channel, through the bank gap that gives the
-shortest way and along the bank row. Because an arm drives at most 1,600 um
-within the transition limit, the arm of a group over 1,950 um away stands up
-to 300 um out along the path, on a trunk of its own.
+A level-3 wire drives at most 0.19 pF of arm inputs, and a level-2 wire at
+most three level-3 drivers, so a node with many loads gets parallel wires
+from the level above, each with its share of the arms. The arms are buffers,
+with a fifth of an inverter's input load, so that the levels above stay
+light. The pin buffer and the inverters make the clock at the arms true, and
+``flow/clock_tree.tcl`` stops if a node would see it inverted.
 
-Inverters drive the long wires because a ``clkinv_16`` drives 0.4 pF in half
-the delay of a ``clkbuf_16``, and a buffered tree misses the insertion limit
-at ss_100C_1v60. The arm and the spreader, or the arm and the repeater, invert
-twice and the other stages not at all, so every load sees the true clock.
+Each load goes to the node of its half with the shortest way to it: along
+the band, through the bank gap nearest the load and along the bank row. The
+loads of a node are split at the median until each group's estimated load
+(0.215 fF/um over the box from the node to its loads, 25 um of wire and 5 fF
+of input for each load) is within 0.28 pF and reaches no macro. A group more
+than 1,100 um along its way from the node gets two inverters, one at the node
+and one half way, because two buffer stages would be slower.
 
-The tree builder builds the leaf trees below the gates and taps from
-``clkbuf_8`` and ``clkbuf_16``, in sink clusters of up to 40 within 150 um,
-with the default wire rule. The pin buffers join ``core_clk`` only in
-``flow/post_cts.tcl``, because the flow's inverter repair before the tree
-builder would clone every inverter that the clock reaches once for each load.
-With the clock propagated, each leaf tree whose earliest register is more than
-0.30 ns ahead of the latest register at ss gets delay cells at the input of
-its gate or tap (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1``, ``clkdlybuf4s15_1``
-and ``clkbuf_2``, 0.80 to 0.19 ns), never past the latest, in two passes. The
-constraints are then read again, so that the port budgets count from the mean
-clock arrival, and timing is repaired, hold included.
+A gate's registers are split at the median into groups of at most 14 within
+150 um of half perimeter, none reaching more than 2 um into a macro both
+ways. The gate, a ``sdlclkp_4``, serves the first group and a clone with the
+same enables each further one, and drives its group directly, about 0.07 pF,
+which keeps the register clock pins under 150 ps at tt_025C_1v80. Ungated
+registers are grouped alike behind ``clkbuf_16`` taps. Each macro clock pin is
+a group of its own, and its gate stands at the pin.
+
+The pin buffer joins ``core_clk`` only in ``flow/post_cts.tcl``, because the
+flow's inverter repair before the tree builder would clone every inverter
+that the clock reaches once for each load. With the clock propagated, each
+gate or tap whose earliest register is more than 0.30 ns ahead of the latest
+register at ss gets delay cells at its input (``clkdlybuf4s50_1``,
+``clkdlybuf4s25_1``, ``clkdlybuf4s15_1`` and ``clkbuf_2``, 0.80 to 0.19 ns),
+never past the latest, in two passes. The constraints are then read again, so
+that the port budgets count from the mean clock arrival, and timing is
+repaired, hold included.
 
 The estimates before detailed routing miss single long clock nets by up to
 0.4 ns (runs, Third full pass), so ``flow/eco.tcl`` balances the leaf trees
@@ -234,7 +254,9 @@ nets whose pins changed are routed again.
 The video tree stays at the east end. A ``clkbuf_16`` at the ``video_clk`` pin
 drives a buffer beside the output FIFO's two read-side clock gates and a
 repeater halfway to the video registers, which feeds a tap for each group of
-ungated video registers, among them the reset synchronizer by the pin.
+ungated video registers, among them the reset synchronizer by the pin. The
+tree builder builds the leaf trees below these gates and taps from
+``clkbuf_8`` and ``clkbuf_16``, in sink clusters of up to 40 within 150 um.
 
 The core clock's insertion delay must stay within 3.5 ns and its skew within
 0.7 ns at ss_100C_1v60, and every clock pin's transition within 150 ps at
@@ -262,3 +284,82 @@ iterations with any markers listed. After a clean detailed route,
 rounds of antenna repair with a 10% margin, each followed by detailed
 routing. In run ``a0-6`` global routing ended without overflow, detailed
 routing without a marker, and no antenna net remained.
+
+B0 outline
+----------
+
+For the B0 stepping a full-height strip at the east edge goes to the
+neighbouring block. The B0 core keeps the A0 core's west edge, height and die
+margins, and only its east edge moves. Its width is the smallest whole number
+of sites at which the synthesized cell and macro area, the measure that gives
+A0 its 42.92%, takes at most 48% of the core (``b0_utilization``).
+``remap::b0_core_width`` in ``flow/setup.tcl`` holds this rule for both
+``flow/floorplan_b0.tcl`` and the floorplan check.
+
+===========================================  ======================================================
+Item (synthesized area of run ``place-3``)   Value
+===========================================  ======================================================
+core                                         3,390.66 x 1,895.84 um, 697 rows of 7,371 sites
+core corners                                 (10.12, 10.88) and (3,400.78, 1,906.72)
+utilization                                  48.00%
+die                                          3,410.90 x 1,917.60 um
+strip given to the neighbour                 401.12 um
+===========================================  ======================================================
+
+The RTL, the netlist and the constraints stay frozen, so B0 is not
+synthesized again. ``flow/netlist_b0.tcl`` reads A0's database after global
+placement and chain stitching (``3_3_place_gp.odb``) and undoes what that
+placement chose. Every cell returns to its size in A0's floorplan database,
+and the port buffers and the buffers of timing-driven placement are removed.
+The buffers that ``flow/scan_chains.tcl`` added stay (the ``scan_en`` tree,
+the taps after macro pin registers and the ``scan_out`` buffers, 865 in run
+``a0-6``), and so do the chains and their order. The flow reads the result as
+its synthesized netlist (``SYNTH_NETLIST_FILES``) and skips scan replacement
+and stitching. The placer removes every buffer before it starts, so
+``flow/floorplan_b0.tcl`` marks the nets around the stitching buffers as not
+to be touched, and ``flow/global_place_b0.tcl`` releases them after global
+placement. Marking the buffers themselves would stop the placer's
+timing-driven repair (RSZ-3006). Placement, repair, hold buffers and clock
+trees are B0's own, so B0's cells differ from A0's only in sizes, buffers and
+cloned clock gates.
+
+``flow/pins.tcl`` places the pins as for A0. The west, north and south rows are
+centred on the core's mid-height and on the bank gaps, which B0 keeps, so
+these pins keep A0's exact shape, layer and position. The east pins follow
+the new die edge at A0's heights and in A0's order.
+``scripts/compare_pins.tcl`` compares the two databases pin by pin.
+
+The grid is A0's, with its met5 straps ending at the B0 core edge, where the
+supply enters at both ends of every strap. The committed feed points,
+``signoff/remap_b0_power.toml``, hold 138 ``VDD`` and 140 ``VSS`` points, and
+``make b0-floorplan`` fails when the generated table differs from it. The
+macros, the registers at macro pins, the clock trees, routing and the
+post-route repair come from A0's scripts, and the limits of Clock trees and
+Power grid apply to B0 as well.
+
+``flow/config_b0.mk`` is the flow variant ``b0``, whose results lie in
+``build/flow/results/sky130hd/remap/b0`` beside A0's, from which it starts.
+
+================================  ====================================================================
+Target                            Run
+================================  ====================================================================
+``make b0-floorplan``             B0 netlist and floorplan, feed points against the committed table,
+                                  pins against A0's floorplan
+``make b0-place``                 placement, the placed timing report and the flow's placement check
+``make b0-cts``                   clock trees
+``make b0-route``                 routing
+``make b0-finish``                fill, final report and GDS
+``make b0-check-final``           floorplan and chain check of the routed database, held to the B0
+                                  outline (``CHECK_OUTLINE=b0``)
+``make b0-compare-pins``          pins of the routed database against A0's
+``make b0-compare-pins-fault``    the comparison on a B0 floorplan with ``cmd_valid`` one track east,
+                                  which must fail
+``make b0-scan-shift-final``      scan shift through every chain of the final netlist
+``make b0-clock-report``          core clock insertion delay and skew at the three corners, extracted
+``make b0-signoff-all``           ``signoff run signoff/remap_b0.toml``
+================================  ====================================================================
+
+``signoff/remap_b0.toml`` includes the locked limits and B0's feed points. Its
+synthesized netlist is A0's, and its ``[frozen]`` table starts from A0's
+routed database and keeps the ports, the logic and the pin order. Its goals
+bound the die area to 6,540,742 um2 and the die width to 3,410.90 um.

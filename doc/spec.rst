@@ -589,3 +589,18 @@ Units
 Bank ``b`` of ``u_tile_cache`` holds bank row ``b / 2`` and parity ``b mod 2``.
 Every unit has its own ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), and
 every synchronizer is a ``sync_cell``.
+
+Planned size
+------------
+
+The decoder decodes ``DECODE_SAMPLES`` samples per clock, a synthesis
+parameter of 2, 4 or 8. The design uses 2, its smallest value, at which the
+block time of the sustained workload is still within 528 clocks. The
+requirements estimate the block at about 36,000 standard cells, an estimate
+that assumed 0.47 mm2 of cell area. At a decoder width of 2 the synthesized
+netlist has 49,531 cells in 0.43 mm2 (runs, RTL freeze), so the cell area is
+below the estimate's and the cell count above it, because the sky130hd
+mapping uses more and smaller cells. The planned size is therefore about
+49,500 cells. The sign-off limits judge the size against a basis of 72,000
+cells, twice the estimate, since synthesis settings alone move a count by
+half.

@@ -23,12 +23,11 @@ foreach master_name [list $remap::bank_master $remap::list_master] {
 
 # A diode cannot join a held net (ODB-0373), and repair is done with them.
 remap::hold_macro_pin_nets 0
+remap::hold_macro_pin_registers 0
 
 # repair on the global routes
 # The margin covers the longer wires that detailed routing makes of a guide.
-# Congestion is allowed as in the first global route, since the pins on the
-# macros' top edges sit in gcells that the router counts as blocked.
-repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -16,7 +16,7 @@ foreach line [split [read $report] \n] {
 close $report
 set rounds 0
 while {$markers == 0 && [check_antennas] > 0 && $rounds < 3} {
-  repair_antennas -ratio_margin 10 -allow_congestion
+  repair_antennas -ratio_margin 10
   check_placement
   global_connect
   detailed_route {*}$::all_args

@@ -4,7 +4,7 @@ source $::env(FLOW_SETUP_TCL)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ORFS sources this hook inside a procedure
-global block clock_master channel_y0 channel_y1 gap_xs bank_row_east root_x root_y
+global block clock_master channel_y0 channel_y1 gap_xs bank_row_east clock_inverter clock_stage_length arm_limit
 
 set block [remap::block]
 set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -48,45 +48,6 @@ proc centroid {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# Builds the tree's geometry: each node splits its region in two across the
-# longer side, and its point lies at the centre of the region's share of the
-# channel between the bank rows, where nearly all registers are.
-proc tree_node {path region x y depth} {
-  global channel_y0 channel_y1
-  set node [dict create path $path region $region x $x y $y children {}]
-  if {$depth == 0} {
-    return $node
-  }
-  lassign $region x0 y0 x1 y1
-  if {$x1 - $x0 >= $y1 - $y0} {
-    set halves [list [list $x0 $y0 $x $y1] [list $x $y0 $x1 $y1]]
-    dict set node axis x
-    dict set node split $x
-  } else {
-    set halves [list [list $x0 $y0 $x1 $y] [list $x0 $y $x1 $y1]]
-    dict set node axis y
-    dict set node split $y
-  }
-  set children {}
-  foreach half $halves side {0 1} {
-    lassign $half hx0 hy0 hx1 hy1
-    set child_x [expr {($hx0 + $hx1) / 2.0}]
-    set child_y [expr {(max($hy0, $channel_y0) + min($hy1, $channel_y1)) / 2.0}]
-    lappend children [tree_node $path$side $half $child_x $child_y [expr {$depth - 1}]]
-  }
-  dict set node children $children
-  return $node
-}
-
-# leaf whose region holds a point
-proc leaf_of {node x y} {
-  while {[llength [dict get $node children]]} {
-    set value [expr {[dict get $node axis] eq "x" ? $x : $y}]
-    set node [lindex [dict get $node children] [expr {$value >= [dict get $node split]}]]
-  }
-  return $node
-}
-
 # macro outlines in um, {x0 y0 x1 y1} each
 set ::clock_macro_boxes {}
 foreach inst [remap::macros] {
@@ -106,16 +67,18 @@ proc crosses_macro {x0 y0 x1 y1} {
   return 0
 }
 
+# box of points ({object x y} lists): x0 y0 x1 y1
+proc points_box {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
 # Splits points ({object x y} lists) in two across the longer side of their
 # box, at the median, until each part holds at most size points within a box
 # of at most extent um of half perimeter that crosses no macro.
 proc bisect {points size extent} {
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y1 [tcl::mathfunc::max {*}$ys]
+  lassign [points_box $points] x0 y0 x1 y1
   set width [expr {$x1 - $x0}]
   set height [expr {$y1 - $y0}]
   if {[llength $points] == 1 || ([llength $points] <= $size && $width + $height <= $extent
@@ -128,10 +91,10 @@ proc bisect {points size extent} {
             [bisect [lrange $sorted $half end] $size $extent]]
 }
 
-# Registers form groups of at most 64 within 500 um, so that the tree
-# builder needs two levels below each, and each macro clock pin is a group
-# of its own, so that its gate or tap stands at the pin.
-proc load_groups {points} {
+# Registers form groups of at most 14 within 150 um, which the gate or tap
+# drives without a tree of its own (about 0.07 pF), and each macro clock pin
+# is a group of its own, so that its gate stands at the pin.
+proc load_groups {points {size 14} {extent 150.0}} {
   set registers {}
   set groups {}
   foreach point $points {
@@ -141,7 +104,7 @@ proc load_groups {points} {
       lappend registers $point
     }
   }
-  return [concat $groups [bisect $registers 64 500.0]]
+  return [concat $groups [bisect $registers $size $extent]]
 }
 
 # core clock sinks, with the registers behind each clock gate
@@ -168,6 +131,7 @@ foreach iterm [$clock_net getITerms] {
 # a tap buffer for each group of free ones, at the middle of the group, where
 # the tree builder starts its leaf tree. A gate whose registers form several
 # groups is cloned once for each further group.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set loads {}
 set clones 0
 foreach gate $gates {
@@ -193,6 +157,7 @@ foreach gate $gates {
       incr clones
     }
     [$gate_inst findITerm CLK] disconnect
+    $gate_inst swapMaster $gate_master
     lassign [centroid $group] x y
     $gate_inst setLocation [remap::dbu $x] [remap::dbu $y]
     $gate_inst setPlacementStatus PLACED
@@ -219,7 +184,7 @@ foreach group [load_groups $free_sinks] {
   incr tap_count
 }
 
-# root at the array centre, in the channel
+# channel between the bank rows, and the list buffer inside it
 set channel_y0 0.0
 set channel_y1 1e9
 dict for {index bank} [remap::banks] {
@@ -230,8 +195,13 @@ dict for {index bank} [remap::banks] {
     set channel_y1 [expr {min($channel_y1, [remap::microns [$box yMin]])}]
   }
 }
-set root_x [remap::center_gap_x]
-set root_y [expr {($channel_y0 + $channel_y1) / 2.0}]
+set list_y0 1e9
+set list_y1 0.0
+dict for {half macro} [remap::list_macros] {
+  set box [$macro getBBox]
+  set list_y0 [expr {min($list_y0, [remap::microns [$box yMin]])}]
+  set list_y1 [expr {max($list_y1, [remap::microns [$box yMax]])}]
+}
 lassign [remap::core] core_x0 core_y0 core_x1 core_y1
 
 # middles of the gaps between the banks of a row, with the west strip
@@ -251,49 +221,22 @@ foreach edges [lsort -real -index 0 $bank_edges] {
 }
 set bank_row_east $east
 
-# Loads in a bank row are reached through the nearest gap, so an outer
-# region's repeater for them stands on the way to the gap's mouth on the
-# channel. East of the banks the rows are open.
-proc entry_point {x y} {
+# corners of the way from a point on the channel to a load: along the
+# channel, then through the gap nearest the load, then along the bank row
+proc path_corners {from_x from_y x y} {
   global channel_y0 channel_y1 gap_xs bank_row_east
-  if {($y >= $channel_y0 && $y <= $channel_y1) || $x > $bank_row_east} {
-    return [list $x $y]
-  }
-  set nearest [lindex $gap_xs 0]
-  foreach gap_x $gap_xs {
-    if {abs($gap_x - $x) < abs($nearest - $x)} {
-      set nearest $gap_x
-    }
-  }
-  return [list $nearest [expr {$y < $channel_y0 ? $channel_y0 : $channel_y1}]]
-}
-
-# Three levels of h-tree splits cut the core into eight regions, and each
-# region's loads form groups of at most six within 200 um. Only one stage of
-# inverters lies between the root and a group: an arm at the root drives a
-# wire to the spreaders of a few neighbouring groups, and each spreader
-# stands in the middle of its group. Inverters, not buffers, drive these
-# long wires, since a clkinv_16 drives 0.4 pF at half the delay of a
-# clkbuf_16, which misses the insertion limit at ss_100C_1v60. The arm and
-# the spreader invert twice, so every load sees the true clock. A spreader
-# drives at most about 0.08 pF, so that the clock gates see under 150 ps at
-# tt_025C_1v80.
-# corners of the way from the root to a far group: along the channel, then
-# through the gap towards the group, then along the bank row
-proc path_corners {x y} {
-  global root_x root_y channel_y0 channel_y1 gap_xs bank_row_east
   set entry_x $x
   if {($y < $channel_y0 || $y > $channel_y1) && $x <= $bank_row_east} {
     set best ""
     foreach gap_x $gap_xs {
-      set length [expr {abs($gap_x - $root_x) + abs($x - $gap_x)}]
+      set length [expr {abs($gap_x - $from_x) + abs($x - $gap_x)}]
       if {$best eq "" || $length < $best - 1.0 || ($length < $best + 1.0 && abs($x - $gap_x) < abs($x - $entry_x))} {
         set best $length
         set entry_x $gap_x
       }
     }
   }
-  return [list [list $root_x $root_y] [list $entry_x $root_y] [list $entry_x $y] [list $x $y]]
+  return [list [list $from_x $from_y] [list $entry_x $from_y] [list $entry_x $y] [list $x $y]]
 }
 
 proc path_length {corners} {
@@ -318,13 +261,24 @@ proc path_point {corners along} {
   return [lindex $corners end]
 }
 
-set tree [tree_node "" [list $core_x0 $core_y0 $core_x1 $core_y1] $root_x $root_y 3]
-set region_loads {}
-foreach load $loads {
-  set leaf [leaf_of $tree [lindex $load 1] [lindex $load 2]]
-  dict lappend region_loads [dict get $leaf path] $load
+# Every stage of the tree is a clkinv_16 that drives at most 950 um of met3
+# (0.29 pF with two clkinv_16 inputs), which keeps its output transition
+# near 0.3 ns at ss_100C_1v60 (physical design description, Clock trees). A
+# branch along a path gets one inverter at its start and one after each
+# further 950 um. It returns the net at the path's end and the number of
+# inverters on the way.
+set clock_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set clock_stage_length 950.0
+proc branch {name corners input {driven 0} {least 1}} {
+  global clock_inverter clock_stage_length
+  set length [path_length $corners]
+  set stages [expr {max($least, int(ceil($length / $clock_stage_length - 1e-6)))}]
+  set net $input
+  for {set stage $driven} {$stage < $stages} {incr stage} {
+    set net [clock_buffer ${name}_$stage {*}[path_point $corners [expr {$length * $stage / $stages}]] $net $clock_inverter]
+  }
+  return [list $net [expr {$stages - $driven}]]
 }
-set cts_nets [lmap load $loads {[lindex $load 3] getName}]
 
 proc drive_group {net group} {
   foreach load $group {
@@ -332,103 +286,170 @@ proc drive_group {net group} {
   }
 }
 
-# wire and input load of an arm, in pF, from the bounding box of its points
-proc arm_load {points} {
-  global root_x root_y
-  set xs [concat $root_x [lmap point $points {lindex $point 0}]]
-  set ys [concat $root_y [lmap point $points {lindex $point 1}]]
-  set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [expr {2.15e-4 * $length + 0.021 * [llength $points]}]
-}
-
-set arm_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-set spreader_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
-set arm_limit 0.38
-set arms {}
-set far_arms {}
-set spreader_count 0
-set repeater_count 0
-dict for {path members} $region_loads {
-  set batches {}
-  set batch {}
-  foreach group [bisect $members 6 200.0] {
-    set point [centroid $group]
-    if {[llength $batch] && [arm_load [concat [lmap entry $batch {lindex $entry 0}] [list $point]]] > $arm_limit} {
-      lappend batches $batch
-      set batch {}
-    }
-    lappend batch [list $point $group]
-  }
-  lappend batches $batch
-  foreach batch $batches {
-    set name clock_arm_[expr {[llength $arms] + [llength $far_arms]}]
-    set points [lmap entry $batch {lindex $entry 0}]
-    if {[arm_load $points] <= $arm_limit} {
-      set arm [clock_buffer $name $root_x $root_y "" $arm_master]
-      lappend arms [[$arm getFirstDriverInst] findITerm A]
-      foreach entry $batch {
-        lassign $entry point group
-        drive_group [clock_buffer clock_spreader_$spreader_count {*}$point $arm $spreader_master] $group
-        incr spreader_count
-      }
-      continue
-    }
-
-    # A group too far for one arm gets a second inverter up to 350 um
-    # before it, which drives the group directly. An arm drives at most
-    # 1,600 um within the transition limit, so for groups over 1,950 um from
-    # the root the arm stands up to 300 um out along the way, on a trunk of
-    # its own.
-    lassign [lindex $batch 0] point group
-    set corners [path_corners {*}$point]
-    set total [path_length $corners]
-    set offset [expr {min(300.0, max(0.0, $total - 1950.0))}]
-    set arm [clock_buffer $name {*}[path_point $corners $offset] "" $arm_master]
-    if {$offset > 0.0} {
-      lappend far_arms [[$arm getFirstDriverInst] findITerm A]
-    } else {
-      lappend arms [[$arm getFirstDriverInst] findITerm A]
-    }
-    set along [expr {min($offset + 1600.0, max($total - 350.0, 0.5 * $total))}]
-    drive_group [clock_buffer ${name}_repeater {*}[path_point $corners $along] $arm $arm_master] $group
-    incr repeater_count
-  }
-}
-
-# trunk: two pin buffers feed buffers beside them, which drive parallel
-# wires north through the centre gap of the south row to the root, two arms
-# each, or one that stands further out. The pin buffers join the port only
-# after the tree builder (post_cts.tcl): the flow's step before it clones
-# every inverter that a clock reaches, once for each load.
+# trunk: the pin buffer drives north through the centre gap of the south
+# row to the channel's middle, then along the channel to the core's middle,
+# in two stages, so that the inverters down to the arms are even in number.
+# The pin buffer joins the port only after the tree builder (post_cts.tcl):
+# the flow's step before it clones every inverter that a clock reaches, once
+# for each load.
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x [remap::microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set pin_buffers {}
-set ::clock_pin_buffers {}
-for {set index 0} {$index < 2} {incr index} {
-  lappend pin_buffers [clock_buffer clock_pin_$index $pin_x [expr {$core_y0 + 3.0}] ""]
-  lappend ::clock_pin_buffers clock_pin_$index
-}
-set trunk_loads {}
-for {set index 0} {$index < [llength $arms]} {incr index 2} {
-  lappend trunk_loads [lrange $arms $index [expr {$index + 1}]]
-}
-foreach arm $far_arms {
-  lappend trunk_loads [list $arm]
-}
-set trunk_count 0
-foreach loads $trunk_loads {
-  set trunk [clock_buffer clock_trunk_$trunk_count $pin_x [expr {$core_y0 + 8.0}] [lindex $pin_buffers [expr {$trunk_count % 2}]]]
-  foreach arm $loads {
-    $arm connect $trunk
+set root_x [expr {($core_x0 + $core_x1) / 2.0}]
+set root_y [expr {($channel_y0 + $channel_y1) / 2.0}]
+set pin_net [clock_buffer clock_pin $pin_x [expr {$core_y0 + 3.0}] ""]
+set ::clock_pin_buffers {clock_pin}
+lassign [branch clock_trunk [list [list $pin_x [expr {$core_y0 + 3.0}]] [list $pin_x $root_y] [list $root_x $root_y]] $pin_net 1 2] \
+  root_net trunk_inverters
+
+# H-tree: from the root one level north and one south to the middle of the
+# channel's bands above and below the list buffer, then two levels east and
+# west along each band, to eight nodes that each serve a quarter of the
+# core's width in one half of its height. Every path from the root to a
+# node has the same length and the same number of inverters.
+set band_offset [expr {min($root_y - ($channel_y0 + $list_y0) / 2.0, ($list_y1 + $channel_y1) / 2.0 - $root_y)}]
+set quarter [expr {($core_x1 - $core_x0) / 4.0}]
+set nodes {}
+foreach north {0 1} {
+  set band_y [expr {$root_y + ($north ? $band_offset : -$band_offset)}]
+  foreach east {0 1} {
+    set x2 [expr {$root_x + ($east ? $quarter : -$quarter)}]
+    foreach outer {0 1} {
+      set x3 [expr {$x2 + (($east == $outer) ? $quarter / 2.0 : -$quarter / 2.0)}]
+      lappend nodes [dict create name $north$east$outer x $x3 y $band_y north $north quadrant $north$east]
+    }
   }
-  incr trunk_count
+}
+
+# each load to the node of its half with the shortest way to it
+set node_loads {}
+foreach load $loads {
+  lassign $load - x y
+  set best ""
+  foreach node $nodes {
+    if {[dict get $node north] != ($y >= $root_y)} continue
+    set length [path_length [path_corners [dict get $node x] [dict get $node y] $x $y]]
+    if {$best eq "" || $length < $best} {
+      set best $length
+      set name [dict get $node name]
+    }
+  }
+  dict lappend node_loads $name $load
+}
+
+# wire and input load of an arm, in pF: the bounding box of the node and
+# its loads, 25 um of wire to each load, and each load's input
+proc arm_load {x y points} {
+  set xs [concat $x [lmap point $points {lindex $point 1}]]
+  set ys [concat $y [lmap point $points {lindex $point 2}]]
+  set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 25.0 * [llength $points]}]
+  return [expr {2.15e-4 * $length + 0.005 * [llength $points]}]
+}
+
+# Splits a node's loads in two across the longer side of their box until
+# each part is within an arm's reach: 0.28 pF of wire and inputs, crossing
+# no macro.
+set arm_limit 0.28
+proc arm_groups {x y points} {
+  global arm_limit
+  lassign [points_box $points] x0 y0 x1 y1
+  if {[llength $points] == 1 || ([arm_load $x $y $points] <= $arm_limit && ![crosses_macro $x0 $y0 $x1 $y1])} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [arm_groups $x $y [lrange $sorted 0 $half-1]] [arm_groups $x $y [lrange $sorted $half end]]]
+}
+
+# Below each node, an arm buffer (clkbuf_16, a fifth of an inverter's
+# input load) at the node drives each group of loads up to 1,100 um away
+# (0.24 pF of wire). A further group gets two inverters in its arm, at the
+# node and half way, which is faster than two buffers. The last level of the
+# H-tree drives at most 0.19 pF of arm inputs on each wire, so a node with
+# more gets parallel wires from the level above, and a level-two wire drives
+# at most three of those.
+set arm_reach 1100.0
+set node_groups {}
+set node_drivers {}
+set quadrant_drivers {}
+foreach node $nodes {
+  set name [dict get $node name]
+  set groups {}
+  set input_load 0.0
+  if {[dict exists $node_loads $name]} {
+    foreach group [arm_groups [dict get $node x] [dict get $node y] [dict get $node_loads $name]] {
+      set length [path_length [path_corners [dict get $node x] [dict get $node y] {*}[centroid $group]]]
+      lappend groups [list $group $length]
+      set input_load [expr {$input_load + ($length > $arm_reach ? 0.041 : 0.008)}]
+    }
+  }
+  dict set node_groups $name $groups
+  dict set node_drivers $name [expr {max(1, int(ceil($input_load / 0.19)))}]
+  dict incr quadrant_drivers [dict get $node quadrant] [dict get $node_drivers $name]
+}
+
+lassign [branch clock_level1_0 [list [list $root_x $root_y] [list $root_x [expr {$root_y - $band_offset}]]] $root_net] south_net level1_inverters
+lassign [branch clock_level1_1 [list [list $root_x $root_y] [list $root_x [expr {$root_y + $band_offset}]]] $root_net] north_net
+set level2_nets {}
+dict for {quadrant count} $quadrant_drivers {
+  lassign [split $quadrant ""] north east
+  set band_y [expr {$root_y + ($north ? $band_offset : -$band_offset)}]
+  set x2 [expr {$root_x + ($east ? $quarter : -$quarter)}]
+  set nets {}
+  for {set index 0} {$index < int(ceil($count / 3.0))} {incr index} {
+    lassign [branch clock_level2_${quadrant}_$index [list [list $root_x $band_y] [list $x2 $band_y]] \
+      [expr {$north ? $north_net : $south_net}]] net level2_inverters
+    lappend nets $net
+  }
+  dict set level2_nets $quadrant $nets
+}
+
+set arm_count 0
+set repeater_count 0
+set node_arms {}
+set level2_index {}
+foreach node $nodes {
+  set name [dict get $node name]
+  set quadrant [dict get $node quadrant]
+  set x [dict get $node x]
+  set y [dict get $node y]
+  set parent_x [expr {$root_x + ([string index $quadrant 1] ? $quarter : -$quarter)}]
+  set parent_nets [dict get $level2_nets $quadrant]
+  set drivers [dict get $node_drivers $name]
+  dict set node_arms $name "[llength [dict get $node_groups $name]]/$drivers"
+  set node_nets {}
+  for {set index 0} {$index < $drivers} {incr index} {
+    dict incr level2_index $quadrant
+    set parent_net [lindex $parent_nets [expr {[dict get $level2_index $quadrant] % [llength $parent_nets]}]]
+    lassign [branch clock_level3_${name}_$index [list [list $parent_x $y] [list $x $y]] $parent_net] node_net level3_inverters
+    lappend node_nets $node_net
+  }
+  if {($trunk_inverters + $level1_inverters + $level2_inverters + $level3_inverters) % 2} {
+    error "clock tree: node $name sees the inverted clock"
+  }
+  set index 0
+  foreach entry [dict get $node_groups $name] {
+    lassign $entry group length
+    set input [lindex $node_nets [expr {$index % $drivers}]]
+    if {$length <= $arm_reach} {
+      set arm_net [clock_buffer clock_arm_$arm_count $x $y $input]
+    } else {
+      set corners [path_corners $x $y {*}[centroid $group]]
+      set arm_net [clock_buffer clock_arm_$arm_count $x $y $input $clock_inverter]
+      set arm_net [clock_buffer clock_arm_${arm_count}_1 {*}[path_point $corners [expr {$length / 2.0}]] $arm_net $clock_inverter]
+      incr repeater_count
+    }
+    drive_group $arm_net $group
+    incr arm_count
+    incr index
+  }
 }
 
 # video tree: the pin buffer drives a buffer beside the two clock gates of
 # the output FIFO's read side, and north to a repeater, which feeds a tap
 # for each group of free registers, among them the reset synchronizer by the
 # pin
+set cts_nets {}
 set video_net [$block findNet video_clk]
 set video_gates {}
 set video_free {}
@@ -448,7 +469,7 @@ set video_pin [clock_buffer clock_video_pin $video_x [expr {$core_y0 + 3.0}] $vi
 set video_repeater [clock_buffer clock_video_repeater $video_x [expr {($core_y0 + $y) / 2.0}] $video_pin]
 drive_group [clock_buffer clock_video_gates {*}[centroid $video_gates] $video_pin] $video_gates
 set video_taps 0
-foreach group [load_groups $video_free] {
+foreach group [load_groups $video_free 64 500.0] {
   set name clock_video_tap_$video_taps
   set tap [odb::dbInst_create $block $clock_master $name]
   set net [odb::dbNet_create $block ${name}_output]
@@ -465,12 +486,14 @@ foreach group [load_groups $video_free] {
 
 global_connect
 
-# leaves below the loads
+# leaf trees of the video clock only: every core clock gate and tap drives
+# its registers directly
 set ::env(CTS_ARGS) [list -clk_nets [join $cts_nets] \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
   -apply_ndr none]
 
-puts "clock tree: [llength $gates] gates and $clones clones, $tap_count taps,\
-  $trunk_count trunks, [expr {[llength $arms] + [llength $far_arms]}] arms, $repeater_count repeaters, $spreader_count spreaders"
+puts "clock tree: [llength $gates] gates and $clones clones, $tap_count taps, $trunk_inverters trunk inverters,\
+  $arm_count arms, $repeater_count arm repeaters"
+puts "clock tree: arms at each node: $node_arms"

@@ -52,10 +52,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export REMAP_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
+export REMAP_CTS_SLEW_MARGIN ?= 30
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 

@@ -115,7 +115,7 @@ dict for {name entries} $after {
 }
 puts "eco: $added cells added or resized, $rerouted nets to route again"
 global_connect
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 detailed_route {*}$::all_args
 
 eco_extract

@@ -10,7 +10,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 FLOW_OPENROAD = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) openroad -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: views synth floorplan place cts route finish handoff check-floorplan check-floorplan-fault check-scan-fault scan-shift scan-shift-fault \
+.PHONY: views synth floorplan place cts route finish check-floorplan check-floorplan-fault check-scan-fault scan-shift scan-shift-fault \
         clock-report clock-report-fault picture early
 
 views: $(FLOW_VIEWS)
@@ -108,14 +108,3 @@ check-final: finish
 
 scan-shift-final: finish
 	tb/scan/run_scan_shift.sh $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/scan_shift_final
-
-# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
-HANDOFF_DIR = $(BUILD)/handoff
-handoff: finish
-	mkdir -p $(HANDOFF_DIR)
-	for corner in $(CLOCK_CORNERS); do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_OPENROAD) -log $(HANDOFF_DIR)/$$corner.log scripts/handoff.tcl || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/remap.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/remap.spef
-	cp constraints/remap_func.sdc constraints/remap_shift.sdc constraints/remap_common.sdc $(HANDOFF_DIR)/

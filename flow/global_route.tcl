@@ -6,6 +6,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Repair after global routing keeps a fifth of the slew limit and a tenth of
 # the capacitance limit in hand for the routed wires and the antenna diodes.
+# A wider slew margin here takes hours, since every repeater reroutes its net
+# for the parasitics, so the wide margin is kept after the tree instead.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10
 
@@ -16,13 +18,6 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Every global_route call of this stage allows congestion. The router counts
-# the gcell row at each macro's top edge as blocked, so every pin there leaves
-# an overflow of one that only detailed routing clears, and the incremental
-# calls after repair would stop on it.
-if {[info commands ::remap::kit_global_route] eq ""} {
-  rename ::global_route ::remap::kit_global_route
-}
-proc ::global_route {args} {
-  ::remap::kit_global_route -allow_congestion {*}$args
-}
+# Legalization after repair leaves the registers at macro address and select
+# pins in place, and repair leaves the nets from them as they are.
+puts "global_route: [remap::hold_macro_pin_registers 1] registers at macro address and select pins locked in place"

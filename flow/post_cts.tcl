@@ -30,16 +30,21 @@ estimate_parasitics -placement
 # (RSZ-3006) when it buffers a scan enable net that reaches an untouchable
 # register.
 puts "post_cts: [remap::hold_macro_pin_nets 1] nets from registers to macro address and select pins held"
+puts "post_cts: [remap::hold_macro_pin_registers 1] registers at macro address and select pins locked in place"
 
 # The cloned clock gates share their enable and scan enable nets, which now
 # reach across the array, so those nets are buffered before timing repair.
-# From here on, repair keeps a fifth of the slew limit and a tenth of the
-# capacitance limit in hand for the routed wires and the antenna diodes.
-set ::env(SLEW_MARGIN) 20
+# Repair keeps part of the slew limit (REMAP_CTS_SLEW_MARGIN, in percent) and
+# a tenth of the capacitance limit in hand for the routed wires and the
+# antenna diodes: in run a0-6 a slew margin of 20% left 42 signal pins and 53
+# diodes over the limit on the extracted wires, and 40% stops repair_design
+# with a crash.
+set ::env(SLEW_MARGIN) $::env(REMAP_CTS_SLEW_MARGIN)
 set ::env(CAP_MARGIN) 10
 repair_design_helper
 repair_timing_helper
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+remap::hold_macro_pin_registers 0
 check_placement -verbose

@@ -464,8 +464,10 @@ foreach port [remap::ports scan_out*] {
   incr ties [remove_constant_driver [[$block findBTerm $port] getNet]]
 }
 
-# stitching: scan_in to SCD, Q to the next SCD, the last Q through a buffer to scan_out
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+# stitching: scan_in to SCD, Q to the next SCD, the last Q to a buffer at the
+# scan_out pin, so that repair buffers the long net from a far chain's end as
+# an inner net, which it does not do for a port's net
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_1]
 set scan_enable [inner_net scan_en]
 set new_nets 0
@@ -505,8 +507,10 @@ foreach chain_flops $ordered {
     error "scan: scan_out\[$chain\] is still driven by [[[driver $port_net] getInst] getName]"
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  lassign [centre [lindex $chain_flops end]] x y
-  $buffer setLocation $x [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$buffer getMaster] getWidth]) / 2}]
+  set y [expr {max([$pin_box yMax], [[$block getCoreArea] yMin])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $port_net

@@ -159,6 +159,24 @@ proc remap::hold_macro_pin_nets {hold} {
   return $count
 }
 
+# Locks or frees the places of the registers at macro address and select
+# pins, so that legalization after repair does not move them away from their
+# pins. Repair may still resize them: a register that cannot be touched
+# stops repair_design when it buffers a net that the register loads
+# (RSZ-3006).
+proc remap::hold_macro_pin_registers {hold} {
+  set count 0
+  foreach macro [remap::macros] {
+    foreach pattern {addr* csb* web*} {
+      foreach entry [remap::pin_registers $macro $pattern] {
+        [lindex $entry 1] setPlacementStatus [expr {$hold ? "LOCKED" : "PLACED"}]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # left edge of bank column 0..3, in microns
 proc remap::bank_column_x {column} {
   variable bank_west
@@ -190,6 +208,39 @@ proc remap::ports {pattern} {
     }
   }
   return [lsort -dictionary $names]
+}
+
+# B0 core width: the fewest whole sites at which the synthesized cell and
+# macro area takes at most b0_utilization of a core of the given height
+proc remap::b0_core_width {area core_height site_width} {
+  variable b0_utilization
+  return [expr {ceil($area / ($b0_utilization * $core_height) / $site_width) * $site_width}]
+}
+
+# buffers that flow/scan_chains.tcl adds with the chains
+proc remap::stitching_buffers {} {
+  set found {}
+  foreach inst [[remap::block] getInsts] {
+    if {[regexp {^(scan_chain_[0-9]+_[0-9]+_tap|scan_enable(_[0-9]+)*_buffer|scan_out_buffer_[0-9]+)$} [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Holds or releases the nets around the stitching buffers: the placer's removal
+# of buffers keeps a buffer whose nets are held, and its repair leaves them alone.
+proc remap::hold_stitching_nets {hold} {
+  set count 0
+  foreach inst [remap::stitching_buffers] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+      $net setDoNotTouch $hold
+      incr count
+    }
+  }
+  return $count
 }
 
 # nearest x on the site grid of the core

@@ -45,17 +45,33 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
   set master [$inst getMaster]
   set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
-set utilization [expr {$synth_area / ($core_width * $core_height)}]
-check [expr {abs($utilization - $remap::utilization) < 0.005}] \
-  [format "utilization %.2f%% (synthesized cells and macros over the core), target %.0f%%" \
-    [expr {100 * $utilization}] [expr {100 * $remap::utilization}]]
-check [expr {abs($core_width / $core_height - 2.0) < 0.01}] \
-  [format "core %.2f x %.2f um, twice as wide as tall" $core_width $core_height]
 
-# B0 outline: the core narrows to 43/48 of its width
-set b0_core_x1 [expr {$core_x0 + $core_width * $remap::utilization / $remap::b0_utilization}]
+# B0 outline: the same height, and the fewest whole sites at which the
+# synthesized area takes at most b0_utilization of the core
+set site_width [remap::microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set b0_core_width [remap::b0_core_width $synth_area $core_height $site_width]
+set b0_core_x1 [expr {$core_x0 + $b0_core_width}]
 set b0_die_x1 [expr {min($b0_core_x1 + $remap::margin_x, $remap::b0_limit_x)}]
-puts [format "note  B0 core ends at x = %.1f um, west, north and south pins stay within x = %.1f um" $b0_core_x1 $b0_die_x1]
+puts [format "note  B0 core %.2f um wide (%d sites), ending at x = %.2f um, west, north and south pins stay within x = %.1f um" \
+  $b0_core_width [expr {round($b0_core_width / $site_width)}] $b0_core_x1 $b0_die_x1]
+check [expr {$remap::b0_limit_x < $b0_core_x1}] \
+  [format "pin limit x = %.1f um inside the B0 core" $remap::b0_limit_x]
+
+# CHECK_OUTLINE=b0 holds a B0 database to its own outline
+set utilization [expr {$synth_area / ($core_width * $core_height)}]
+if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "b0"} {
+  check [expr {abs($utilization - $remap::b0_utilization) < 0.005}] \
+    [format "utilization %.2f%% (synthesized cells and macros over the core), target %.0f%%" \
+      [expr {100 * $utilization}] [expr {100 * $remap::b0_utilization}]]
+  check [expr {abs($core_width - $b0_core_width) < 0.001}] \
+    [format "core %.2f x %.2f um, the B0 width" $core_width $core_height]
+} else {
+  check [expr {abs($utilization - $remap::utilization) < 0.005}] \
+    [format "utilization %.2f%% (synthesized cells and macros over the core), target %.0f%%" \
+      [expr {100 * $utilization}] [expr {100 * $remap::utilization}]]
+  check [expr {abs($core_width / $core_height - 2.0) < 0.01}] \
+    [format "core %.2f x %.2f um, twice as wide as tall" $core_width $core_height]
+}
 
 # macro rows and orientation
 set bank_height [remap::microns [[[$block findInst [[dict get [remap::banks] 0] getName]] getMaster] getHeight]]

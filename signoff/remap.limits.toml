@@ -75,3 +75,7 @@ load_ff = 15
 [[goal]]
 figure = "bench_block_cycles"
 max = 528
+
+[[goal]]
+figure = "die_area_um2"
+max = 7310000

@@ -69,6 +69,7 @@ four-state-fault:
 include model/murphi/murphi.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/b0.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,102 @@
+B0_RESULTS = $(FLOW_WORK)/results/sky130hd/remap/b0
+B0_REPORTS = $(FLOW_WORK)/reports/sky130hd/remap/b0
+B0_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_b0.mk FLOW_VARIANT=b0 \
+          WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+B0_OPENROAD = FLOW_RESULTS=$(B0_RESULTS) FLOW_REPORTS=$(B0_REPORTS) openroad -no_splash -threads $(FLOW_CORES) -exit
+
+# the project's own B0 checks, for make signoff
+B0_SIGNOFF_STEPS := b0-check-final b0-check-outline-fault b0-compare-pins b0-compare-pins-fault b0-scan-shift-final b0-clock-report b0-signoff-all
+
+.PHONY: b0-synth b0-floorplan b0-place b0-cts b0-route b0-finish b0-check-final b0-check-outline-fault \
+        b0-compare-pins b0-compare-pins-fault b0-scan-shift-final b0-clock-report b0-signoff-all
+
+# A0's databases that B0 starts from
+$(FLOW_RESULTS)/1_synth.odb:
+	$(MAKE) --no-print-directory synth
+$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb &:
+	$(MAKE) --no-print-directory place
+$(FLOW_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory finish
+
+# A0's netlist after chain stitching, without the buffers and sizes of its placement
+$(B0_RESULTS)/1_0_a0_netlist.v: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_3_place_gp.odb flow/netlist_b0.tcl flow/setup.tcl
+	mkdir -p $(B0_RESULTS) $(B0_REPORTS)
+	B0_NETLIST=$@ $(FLOW_OPENROAD) -log $(B0_REPORTS)/netlist.txt flow/netlist_b0.tcl
+
+# The flow's own synthesis step only copies the netlist in. Its stages run by
+# their do- targets, because the flow's file targets would wait for a
+# synthesis checkpoint that a netlist start never writes.
+$(B0_RESULTS)/1_synth.odb: $(B0_RESULTS)/1_0_a0_netlist.v constraints/remap_flow.sdc constraints/remap_common.sdc
+	$(B0_MAKE) do-yosys do-1_synth
+
+$(B0_RESULTS)/2_floorplan.odb: $(B0_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/2_1_floorplan.odb \
+                               flow/setup.tcl flow/floorplan_b0.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
+                               flow/pdn.tcl flow/power_sources.tcl
+	$(B0_MAKE) do-floorplan
+
+$(B0_RESULTS)/3_place.odb: $(B0_RESULTS)/2_floorplan.odb flow/macro_registers.tcl flow/global_place_b0.tcl flow/legalize.tcl
+	$(B0_MAKE) do-place
+
+$(B0_RESULTS)/4_cts.odb: $(B0_RESULTS)/3_place.odb flow/clock_tree.tcl flow/post_cts.tcl flow/clock_balance.tcl
+	$(B0_MAKE) do-cts
+
+$(B0_RESULTS)/5_route.odb: $(B0_RESULTS)/4_cts.odb flow/global_route.tcl flow/antennas.tcl flow/decap.tcl \
+                           flow/antennas_route.tcl flow/eco.tcl flow/clock_balance.tcl
+	$(B0_MAKE) do-route
+
+$(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/5_route.odb
+	$(B0_MAKE) do-finish do-gds
+
+b0-synth: $(B0_RESULTS)/1_synth.odb
+
+# the grid's feed points against the committed copy, and the pins against A0's
+b0-floorplan: $(B0_RESULTS)/2_floorplan.odb
+	cmp $(B0_RESULTS)/power_sources.toml signoff/remap_b0_power.toml
+	PINS_A0_DB=$(FLOW_RESULTS)/2_floorplan.odb PINS_B0_DB=$(B0_RESULTS)/2_floorplan.odb \
+	  $(B0_OPENROAD) -log $(B0_REPORTS)/pin_compare_floorplan.txt scripts/compare_pins.tcl
+
+b0-place: b0-floorplan $(B0_RESULTS)/3_place.odb
+	$(B0_OPENROAD) -log $(B0_REPORTS)/place_timing.txt flow/report_place.tcl
+	$(B0_OPENROAD) -log $(B0_REPORTS)/place_check.txt flow/check_place.tcl
+
+b0-cts: b0-place $(B0_RESULTS)/4_cts.odb
+
+b0-route: b0-cts $(B0_RESULTS)/5_route.odb
+
+b0-finish: b0-route $(B0_RESULTS)/6_final.gds
+
+# floorplan and chains of the routed database, against B0's outline
+b0-check-final: b0-finish
+	CHECK_DB=$(B0_RESULTS)/6_final.odb CHECK_OUTLINE=b0 \
+	  $(FLOW_OPENROAD) -log $(B0_REPORTS)/final_check.txt scripts/check_floorplan.tcl
+
+# the check held to the B0 outline must fail on A0's placed database
+b0-check-outline-fault: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(B0_REPORTS)
+	! CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_OUTLINE=b0 \
+	  $(FLOW_OPENROAD) -log $(B0_REPORTS)/outline_check_fault.txt scripts/check_floorplan.tcl
+	grep -q "^FAIL  core .* um, the B0 width" $(B0_REPORTS)/outline_check_fault.txt
+
+b0-compare-pins: b0-finish $(FLOW_RESULTS)/6_final.odb
+	PINS_A0_DB=$(FLOW_RESULTS)/6_final.odb PINS_B0_DB=$(B0_RESULTS)/6_final.odb \
+	  $(B0_OPENROAD) -log $(B0_REPORTS)/pin_compare.txt scripts/compare_pins.tcl
+
+# the comparison must fail on a B0 floorplan with cmd_valid one track off
+b0-compare-pins-fault: b0-floorplan
+	SOURCE_DB=$(B0_RESULTS)/2_floorplan.odb TARGET_DB=$(FLOW_WORK)/fault_moved_pin.odb \
+	  openroad -no_splash -exit tests/faults/move_pin.tcl
+	! PINS_A0_DB=$(FLOW_RESULTS)/2_floorplan.odb PINS_B0_DB=$(FLOW_WORK)/fault_moved_pin.odb \
+	  $(B0_OPENROAD) -log $(B0_REPORTS)/pin_compare_fault.txt scripts/compare_pins.tcl
+	grep -q "^FAIL  cmd_valid on the north edge" $(B0_REPORTS)/pin_compare_fault.txt
+
+b0-scan-shift-final: b0-finish
+	tb/scan/run_scan_shift.sh $(B0_RESULTS)/6_final.v $(FLOW_WORK)/b0_scan_shift_final
+
+b0-clock-report: b0-finish
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_DB=$(B0_RESULTS)/6_final.odb CLOCK_SPEF=$(B0_RESULTS)/6_final.spef CLOCK_CORNER=$$corner \
+	    $(B0_OPENROAD) -log $(B0_REPORTS)/clock_$$corner.txt scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+b0-signoff-all: b0-finish $(FLOW_RESULTS)/6_final.odb
+	$(SIGNOFF) run signoff/remap_b0.toml --out $(BUILD)/signoff/remap_b0

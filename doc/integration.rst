@@ -131,22 +131,22 @@ block's west pins. The AXI budgets of 4.8 ns hold only if the core clock
 reaches the block's registers within 3.5 ns of its ``core_clk`` pin at
 ss_100C_1v60, with at most 0.7 ns between the earliest and the latest
 register, so that the chip's tree can match the switch's port registers to
-them. The clock report of run ``a0-6`` reads the routed A0 database with the
+them. The clock report of run ``a0-7`` reads the routed A0 database with the
 flow's extracted parasitics and a ``buf_2`` driving the clock pin.
 
 ===============  ========================  ============  ==========
 Corner           Latest (without derate)   Earliest      Skew
 ===============  ========================  ============  ==========
-ss_100C_1v60     3.559 ns (3.390 ns)       3.058 ns      0.502 ns
-tt_025C_1v80     2.097 ns (1.997 ns)       1.768 ns      0.329 ns
-ff_n40C_1v95     1.485 ns (1.415 ns)       1.216 ns      0.270 ns
+ss_100C_1v60     3.044 ns (2.899 ns)       2.518 ns      0.525 ns
+tt_025C_1v80     1.806 ns (1.720 ns)       1.478 ns      0.328 ns
+ff_n40C_1v95     1.287 ns (1.225 ns)       1.055 ns      0.232 ns
 ===============  ========================  ============  ==========
 
 Latest and earliest include the constraints' 5% late derate, and the latest
-is also given without it. At ss_100C_1v60 the latest register lies 0.059 ns
-beyond the 3.5 ns limit with the derate, and this item is open. The video tree
-is local to the east end and reached 2.044 ns at ss_100C_1v60 with 0.299 ns of
-skew in the same run.
+is also given without it. The video tree is local to the east end and reached
+2.021 ns at ss_100C_1v60 with 0.275 ns of skew in the same run. In that run
+1,070 register clock pins saw more than the 150 ps transition at
+tt_025C_1v80 (up to 214 ps), and this item is open.
 
 The timing models carry the block's own insertion delays as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. In them

@@ -261,9 +261,11 @@ tree builder builds the leaf trees below these gates and taps from
 The core clock's insertion delay must stay within 3.5 ns and its skew within
 0.7 ns at ss_100C_1v60, and every clock pin's transition within 150 ps at
 tt_025C_1v80. ``make clock-report`` reads insertion and skew on the routed
-database with extracted parasitics at all three corners. Run ``a0-6`` gave
-3.559 ns of insertion with the late derate (3.390 ns without it) and 0.502 ns
-of skew at ss_100C_1v60 (runs, Third full pass).
+database with extracted parasitics at all three corners. Run ``a0-7`` gave
+3.044 ns of insertion with the late derate (2.899 ns without it) and 0.525 ns
+of skew at ss_100C_1v60, but register clock pins up to 0.217 ns at
+tt_025C_1v80, so the leaf groups behind each gate are still too large (runs,
+Fourth full pass).
 
 Routing
 -------

@@ -1,9 +1,6 @@
 source [file join [file dirname [info script]] eco.tcl]
 
 # antennas left by detailed routing
-# The flow's own repair after detailed routing reroutes globally without
-# allowing congestion and stops on the macros' top-edge gcells (see
-# flow/global_route.tcl), so this round allows it, as the first repair does.
 # A round reroutes the whole block, so it runs only after a clean detailed
 # route: with markers left, the router would iterate to its limit each time.
 set markers 0

@@ -172,3 +172,13 @@ SRAM macros' typical-only timing view and are estimates.
      - 0
      - 68,361 placed, 735,689
      - Third full pass
+   * - ``a0-7``
+     - ``228d2c7``
+     - clean checkout, ``make signoff``, and a full sign-off with ``--record`` beside it
+     - +0.054 / 0 (sign-off, ``func``, ss)
+     - 
+     - +0.079 (ff)
+     - 0
+     - 0
+     - 67,520 placed, 716,091
+     - Fourth full pass

@@ -10,12 +10,23 @@
 source $::env(FLOW_SETUP_TCL)
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Each corner's wires are extracted with the kit's rules for that corner:
+# the slow corner with the maximum, the fast corner with the minimum. The
+# flow's own pattern rules read 65 pins over the transition limit on run
+# r9's routed database where the kit's maximum rules read 187 (runs, Sixth
+# full pass).
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-  write_spef $spef
-  read_spef $spef
+  set spefs {}
+  foreach {corner rules} [list slow $::env(REMAP_RCX_RULES_SLOW) fast $::env(REMAP_RCX_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    set spef $::env(RESULTS_DIR)/5_2_route_eco_$corner.spef
+    write_spef $spef
+    lappend spefs $corner $spef
+  }
+  foreach {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
 }
 
 # pins of every signal net, with each pin's cell, master and place
@@ -36,6 +47,158 @@ proc eco_net_pins {} {
 proc eco_report {stage} {
   puts [format "eco %s: worst hold %.3f ns, worst setup %.3f ns, %d slew violations" \
     $stage [sta::worst_slack -min] [sta::worst_slack -max] [sta::max_slew_violation_count]]
+}
+
+# Signal nets over the transition limit, as a dictionary from each net's
+# name to its pins over the limit. Clock nets and held nets are left out.
+proc eco_slew_violations {} {
+  set file [file join $::env(RESULTS_DIR) eco_slew_violators.txt]
+  report_check_types -max_slew -violators > $file
+  set channel [open $file r]
+  set lines [split [read $channel] \n]
+  close $channel
+  set nets {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      error "eco: no single pin or port $name in the transition report"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    set db_net [[remap::block] findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} continue
+    dict lappend nets [get_full_name $net] $pin
+  }
+  return $nets
+}
+
+# Sizes up the drivers of the nets that miss the transition limit on the
+# extracted wires, one drive strength a pass. A resized driver keeps its net
+# and that net's extracted parasitics, so each pass is judged on the real
+# wires. Delay cells, clock gates and tie cells are left alone. Returns the
+# number of cells resized.
+proc eco_size_slew_drivers {passes} {
+  set strengths {1 2 4 6 8 12 16}
+  set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
+  set resized 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set drivers {}
+    dict for {name pins} [eco_slew_violations] {
+      foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+    set changed 0
+    dict for {name cell} $drivers {
+      set inst [[remap::block] findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family strength]} continue
+      if {[regexp {__(dlygate|dlymetal|clkdlybuf|sdlclkp|dlclkp|diode|conb)} $family]} continue
+      foreach candidate $strengths {
+        if {$candidate <= $strength} continue
+        set bigger ${family}_$candidate
+        if {[[ord::get_db] findMaster $bigger] eq "NULL"} continue
+        set barred 0
+        foreach pattern $dont_use {
+          if {[string match $pattern $bigger]} {
+            set barred 1
+          }
+        }
+        if {$barred} continue
+        replace_cell $cell $bigger
+        incr changed
+        break
+      }
+    }
+    puts "eco slew sizing: pass [expr {$pass + 1}], [dict size $drivers] drivers of nets over the limit, $changed resized"
+    incr resized $changed
+    if {$changed == 0} break
+  }
+  return $resized
+}
+
+# the nearest point off the macros and their 10 um margins, in microns,
+# from a point that may lie on one; "" if four steps find none
+proc eco_off_macro {x y} {
+  for {set step 0} {$step < 4} {incr step} {
+    set on ""
+    foreach macro [remap::macros] {
+      set box [$macro getBBox]
+      set left [expr {[$box xMin] / 1000.0 - 10}]
+      set right [expr {[$box xMax] / 1000.0 + 10}]
+      set bottom [expr {[$box yMin] / 1000.0 - 10}]
+      set top [expr {[$box yMax] / 1000.0 + 10}]
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        set on [list $left $right $bottom $top]
+        break
+      }
+    }
+    if {$on eq ""} {
+      return [list $x $y]
+    }
+    lassign $on left right bottom top
+    set best ""
+    foreach {cx cy} [list [expr {$left - 1}] $y [expr {$right + 1}] $y $x [expr {$bottom - 1}] $x [expr {$top + 1}]] {
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+    lassign $best - x y
+  }
+  return ""
+}
+
+# centre of a pin's cell, in microns
+proc eco_pin_place {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# Where the strongest driver still misses the limit, the wire's own
+# resistance sets the transition (in run r9, after sizing: 9 nets of 2 to 35
+# loads behind buf_12 and buf_16). A repeater halfway from the driver to the
+# loads over the limit takes those loads, so that each half of the wire
+# carries a quarter of its delay. A halfway point on a macro moves to the
+# nearest point off it. The new nets get their wires at the next detailed route;
+# the stage judges the result on a new extraction. Returns the number of
+# repeaters.
+proc eco_repeat_slow_nets {} {
+  set count 0
+  dict for {name pins} [eco_slew_violations] {
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set loads {}
+    foreach pin $pins {
+      if {[get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      }
+    }
+    if {$loads eq {}} continue
+    lassign [eco_pin_place $driver] x0 y0
+    set x1 0.0
+    set y1 0.0
+    foreach pin $loads {
+      lassign [eco_pin_place $pin] x y
+      set x1 [expr {$x1 + $x / [llength $loads]}]
+      set y1 [expr {$y1 + $y / [llength $loads]}]
+    }
+    set location [eco_off_macro [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    if {$location eq ""} {
+      puts "eco: no place off the macros for a repeater on $name"
+      continue
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location $location \
+      -buffer_name slew_repeater -net_name slew_repeater_output
+    incr count
+  }
+  return $count
 }
 
 # The stage's constraints were written out with the port budgets fixed at an
@@ -69,10 +232,18 @@ if {[catch {repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cl
   puts "eco: setup repair stopped with an error: $message"
 }
 eco_report "setup repaired"
-repair_timing -hold -hold_margin 0.05
+puts "eco: [eco_size_slew_drivers 4] drivers sized up for transitions"
+puts "eco: [eco_repeat_slow_nets] repeaters on nets that the strongest driver leaves over the limit"
+eco_report "transitions repaired"
+# Hold may put a delay cell between a macro pin register and its pin: the
+# register stays locked at its pin, and the delay cell is placed beside it.
+# Padding a macro's leaf tree at the tree and after routing moves its clock
+# later than its address registers' (B0 in run r9: -0.001 ns at addr1[2]
+# of the list buffer's low macro on the fast corner's minimum wires).
 remap::hold_macro_pin_nets 0
+repair_timing -hold -hold_margin 0.05
 
-# new cells start at their first connected cell; the others stay put
+# new cells start at their first connected standard cell; the others stay put
 set added 0
 foreach inst [[remap::block] getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -91,8 +262,9 @@ foreach inst [[remap::block] getInsts] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst && [[$other getInst] getPlacementStatus] ni {NONE UNPLACED}} {
-          $inst setLocation {*}[[$other getInst] getLocation]
+        set cell [$other getInst]
+        if {$cell ne $inst && ![[$cell getMaster] isBlock] && [$cell getPlacementStatus] ni {NONE UNPLACED}} {
+          $inst setLocation {*}[$cell getLocation]
           break
         }
       }

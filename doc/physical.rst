@@ -141,8 +141,13 @@ register or past the end of its row, so that legalization moves it the least.
 After the clock tree, ``flow/post_cts.tcl`` marks every net from an address or
 select register to its macro pin as not to be touched, because repair would
 put a buffer before the pin. The nets are released for antenna repair, since a
-diode cannot join them, and held again around the post-route hold repair. The
-floorplan check measures both reaches.
+diode cannot join them, and held again around the post-route setup and
+transition repair. The post-route hold repair may put a delay cell on such a
+net, beside its register, which stays locked at its pin: the leaf trees are
+padded again on the extracted wires, and a macro's clock can then come later
+than its address registers' (B0 in run r9: -0.001 ns at ``addr1[2]`` of the
+list buffer's low macro at ff_n40C_1v95). The floorplan check measures both
+reaches.
 
 Scan chains
 -----------
@@ -253,12 +258,22 @@ repaired, hold included.
 The estimates before detailed routing miss single long clock nets by up to
 0.4 ns (runs, Third full pass), so ``flow/eco.tcl`` balances the leaf trees
 once more on the extracted wires after detailed routing, to the same 0.30 ns,
-repairs setup to 0.1 ns by sizing only, and repairs hold with a 0.05 ns
-margin. Only the new and resized cells move, and only the nets whose pins
-changed are routed again. Transitions are not repaired there: a new buffer's
-nets have no extracted parasitics, and the resizer then sizes by wire load
-models, which put ``clkbuf_1`` buffers on nets of 350 um and more (runs, Fifth
-full pass).
+repairs setup to 0.1 ns by sizing only, repairs transitions, and repairs hold
+with a 0.05 ns margin. It extracts each corner with the kit's rules for that
+corner, the maximum rules for ss_100C_1v60 and the minimum rules for
+ff_n40C_1v95: on run r9's routed database the flow's own pattern rules read
+65 pins over the 0.5 ns transition limit at ss, the kit's maximum rules 187
+(runs, Sixth full pass). Transitions are repaired in two steps. First the
+driver of each net over the limit is sized up one strength a pass, which
+keeps the net and its extracted wires. Where the strongest cell of its kind
+still misses, the wire's own resistance sets the transition, and a
+``buf_8`` repeater halfway between the driver and the loads over the limit
+takes those loads, moved off a macro where the halfway point lies on one; a
+new buffer's nets have no extracted wires until they are routed, so the
+resizer's own transition repair is not used here (it sized by wire load
+models and put ``clkbuf_1`` buffers on nets of 350 um and more, runs, Fifth
+full pass). Only the new and resized cells move, and only the nets whose pins
+changed are routed again.
 
 The video tree stays at the east end. A ``clkbuf_16`` at the ``video_clk`` pin
 drives a buffer beside the output FIFO's two read-side clock gates and a
@@ -295,9 +310,13 @@ copies give each macro input pin 0.06 um2, and ``flow/antennas.tcl`` stops
 on a view without it. Antennas are repaired on the global routes in up to
 five iterations with a 30% ratio margin. Detailed routing stops after 30
 iterations with any markers listed. After a clean detailed route,
-``flow/antennas_route.tcl`` runs the post-route repair and then up to three
-rounds of antenna repair with a 10% margin, each followed by detailed
-routing. Every antenna repair legalizes its diodes, which moves registers at
+``flow/antennas_route.tcl`` runs the post-route repair and then up to four
+rounds of antenna repair, each followed by detailed routing: two rounds of
+diodes with a 10% margin, then a ``buf_2`` beside each gate that still breaks
+a rule, so that the gate gets a short net of its own, and a last round of
+diodes. After detailed routing a diode on a long net may be joined above the
+metal piece that breaks the rule: in run r9 two nets kept a met1 piece at
+their gate (567.58 and 471.58 against 400) through three rounds of diodes. Every antenna repair legalizes its diodes, which moves registers at
 macro address and select pins aside and turns them back to their rows' own
 orientation, while ``flow/macro_registers.tcl`` turns many of them R180 so
 that their outputs face the pins. Their places and orientations are recorded

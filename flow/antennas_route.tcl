@@ -83,12 +83,16 @@ while {$markers == 0 && [check_antennas -report_file $report] > 0 && $rounds < 4
   set orients [remap::macro_pin_register_orients]
   set places [remap::macro_pin_register_places]
   set before [eco_net_pins]
-  if {$rounds == 2} {
-    puts "antennas: [antenna_buffers $report] buffers at gates"
-  } else {
+  # A new net gets global routes only if it is made inside the incremental
+  # global route: made before it, the buffers' output nets stayed unrouted
+  # in run r10.
+  if {$rounds != 2} {
     repair_antennas -ratio_margin 10
   }
   global_route -start_incremental
+  if {$rounds == 2} {
+    puts "antennas: [antenna_buffers $report] buffers at gates"
+  }
   lassign [remap::put_back_macro_pin_registers $orients $places] turned moved shifted
   set rerouted 0
   dict for {name entries} [eco_net_pins] {
@@ -107,3 +111,19 @@ while {$markers == 0 && [check_antennas -report_file $report] > 0 && $rounds < 4
   incr rounds
 }
 puts "antennas: $rounds repair rounds after detailed routing, which left $markers markers"
+
+# Nets with two or more pins and no wire stop the stage after this hook
+# without a database; they are named here, and the database is kept for
+# reading.
+set unrouted {}
+foreach net [[remap::block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {$unrouted ne {}} {
+  write_db $::env(RESULTS_DIR)/5_2_route_unrouted.odb
+  error "antennas: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+}

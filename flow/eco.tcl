@@ -201,6 +201,93 @@ proc eco_repeat_slow_nets {} {
   return $count
 }
 
+# names and masters of every cell
+proc eco_masters {} {
+  set masters {}
+  foreach inst [[remap::block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Places the cells that are new or resized since the masters were taken,
+# leaving the others where they are, removes the wires of every net whose
+# pins changed or moved since the pins were taken, ends the incremental
+# global route, routes and extracts again. Returns the cells and nets counts.
+proc eco_route_changes {masters before} {
+  # new cells start at their first connected standard cell
+  set added 0
+  foreach inst [[remap::block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell ne $inst && ![[$cell getMaster] isBlock] && [$cell getPlacementStatus] ni {NONE UNPLACED}} {
+            $inst setLocation {*}[$cell getLocation]
+            break
+          }
+        }
+      }
+      $inst setPlacementStatus PLACED
+    }
+    incr added
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst [[remap::block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  # Decap placed before detailed routing may stand beside a tie cell, which
+  # the padding check would count, so only overlaps and sites are checked.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement
+
+  set rerouted 0
+  dict for {name entries} [eco_net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+    set wire [[[remap::block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  global_connect
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  eco_extract
+  return [list $added $rerouted]
+}
+
+# Transitions, then hold. Hold may put a delay cell between a macro pin
+# register and its pin: the register stays locked at its pin, and the delay
+# cell is placed beside it. Padding a macro's leaf tree at the tree and after
+# routing moves its clock later than its address registers' (B0 in run r9:
+# -0.001 ns at addr1[2] of the list buffer's low macro on the fast corner's
+# minimum wires).
+proc eco_repair_transitions_and_hold {} {
+  remap::hold_macro_pin_nets 1
+  puts "eco: [eco_size_slew_drivers 4] drivers sized up for transitions"
+  puts "eco: [eco_repeat_slow_nets] repeaters on nets that the strongest driver leaves over the limit"
+  eco_report "transitions repaired"
+  remap::hold_macro_pin_nets 0
+  repair_timing -hold -hold_margin 0.05
+}
+
 # The stage's constraints were written out with the port budgets fixed at an
 # earlier stage's mean clock arrival, so the project's constraints are read
 # again, ahead of the parasitics.
@@ -213,11 +300,7 @@ eco_extract
 eco_report "routed"
 
 set before [eco_net_pins]
-set masters {}
-foreach inst [[remap::block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
+set masters [eco_masters]
 global_route -start_incremental
 puts "eco clock balance: [balance_leaf_trees 0.30]"
 remap::hold_macro_pin_nets 1
@@ -232,74 +315,20 @@ if {[catch {repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cl
   puts "eco: setup repair stopped with an error: $message"
 }
 eco_report "setup repaired"
-puts "eco: [eco_size_slew_drivers 4] drivers sized up for transitions"
-puts "eco: [eco_repeat_slow_nets] repeaters on nets that the strongest driver leaves over the limit"
-eco_report "transitions repaired"
-# Hold may put a delay cell between a macro pin register and its pin: the
-# register stays locked at its pin, and the delay cell is placed beside it.
-# Padding a macro's leaf tree at the tree and after routing moves its clock
-# later than its address registers' (B0 in run r9: -0.001 ns at addr1[2]
-# of the list buffer's low macro on the fast corner's minimum wires).
-remap::hold_macro_pin_nets 0
-repair_timing -hold -hold_margin 0.05
-
-# new cells start at their first connected standard cell; the others stay put
-set added 0
-foreach inst [[remap::block] getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-  }
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
-        set cell [$other getInst]
-        if {$cell ne $inst && ![[$cell getMaster] isBlock] && [$cell getPlacementStatus] ni {NONE UNPLACED}} {
-          $inst setLocation {*}[$cell getLocation]
-          break
-        }
-      }
-    }
-    $inst setPlacementStatus PLACED
-  }
-  incr added
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst [[remap::block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Decap placed before detailed routing may stand beside a tie cell, which
-# the padding check would count, so only overlaps and sites are checked.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement
-
-set after [eco_net_pins]
-set rerouted 0
-dict for {name entries} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
-  set wire [[[remap::block] findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "eco: $added cells added or resized, $rerouted nets to route again"
-global_connect
-global_route -end_incremental
-detailed_route {*}$::all_args
-
-eco_extract
+eco_repair_transitions_and_hold
+lassign [eco_route_changes $masters $before] added rerouted
+puts "eco: $added cells added or resized, $rerouted nets routed again"
 eco_report "repaired"
+
+# A second round judges the first round's repeaters on their extracted
+# wires: in B0 of run r10 the first round left 53 pins over the limit, from
+# 190.
+if {[sta::max_slew_violation_count] > 0} {
+  set before [eco_net_pins]
+  set masters [eco_masters]
+  global_route -start_incremental
+  eco_repair_transitions_and_hold
+  lassign [eco_route_changes $masters $before] added rerouted
+  puts "eco: second round, $added cells added or resized, $rerouted nets routed again"
+  eco_report "repaired again"
+}

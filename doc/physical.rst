@@ -287,7 +287,10 @@ The core clock's insertion delay must stay within 3.5 ns and its skew within
 within 150 ps at tt_025C_1v80, and every clock pin's transition, the clock
 gates' inputs included, within the 0.5 ns limit of every pin. ``make
 clock-report`` reads insertion, skew and these transitions on the routed
-database with extracted parasitics at all three corners. The gates' inputs
+database at all three corners, each with the hand-off SPEF of that corner,
+which the kit's extraction rules for the corner give (maximum, nominal and
+minimum); the flow's final SPEF comes from its own pattern rules, which read
+long wires short (runs, Sixth full pass). The gates' inputs
 are driven by the arms, which carry up to 0.28 pF over up to 1,100 um, so
 they see about 0.27 ns at tt_025C_1v80; holding them to 150 ps as well would
 take a further level of the H-tree, which the insertion delay does not allow
@@ -397,7 +400,9 @@ Target                            Run
 ``make b0-signoff-all``           ``signoff run signoff/remap_b0.toml``
 ================================  ====================================================================
 
-``signoff/remap_b0.toml`` includes the locked limits and B0's feed points. Its
+``signoff/remap_b0.toml`` includes the locked limits, B0's feed points and
+``signoff/remap_common.toml``, which holds the modes, macros, timing
+budgets, crossings and allowances that both outlines share. Its
 synthesized netlist is A0's, and its ``[frozen]`` table starts from A0's
 routed database and keeps the ports, the logic and the pin order. Its goals
 bound the die area to 6,540,742 um2 and the die width to 3,410.90 um.

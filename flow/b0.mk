@@ -93,8 +93,9 @@ b0-scan-shift-final: b0-finish
 	tb/scan/run_scan_shift.sh $(B0_RESULTS)/6_final.v $(FLOW_WORK)/b0_scan_shift_final
 
 b0-clock-report: b0-finish
+	$(MAKE) --no-print-directory handoff-spef HANDOFF_NAME=remap_b0 HANDOFF_VARIANT=b0
 	status=0; for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_DB=$(B0_RESULTS)/6_final.odb CLOCK_SPEF=$(B0_RESULTS)/6_final.spef CLOCK_CORNER=$$corner \
+	  CLOCK_DB=$(B0_RESULTS)/6_final.odb CLOCK_SPEF=$(BUILD)/handoff/remap_b0/remap_b0_$$corner.spef CLOCK_CORNER=$$corner \
 	    $(B0_OPENROAD) -log $(B0_REPORTS)/clock_$$corner.txt scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 

@@ -95,10 +95,14 @@ picture: finish
 
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-# core clock insertion delay and skew on the routed database, one corner a session
+# core clock insertion delay and skew on the routed database, one corner a
+# session, on the hand-off SPEF of each corner (the kit's extraction rules for
+# that corner; the flow's final SPEF comes from its own pattern rules, which
+# read long wires short)
 clock-report: finish
+	$(MAKE) --no-print-directory handoff-spef
 	status=0; for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_CORNER=$$corner \
+	  CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(BUILD)/handoff/remap/remap_$$corner.spef CLOCK_CORNER=$$corner \
 	    $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/clock_$$corner.txt scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 

@@ -20,7 +20,10 @@ HANDOFF_SPEF = $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_OUTPUT)_$(corner).spe
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUTPUT)_$(mode).sdc)
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_OUTPUT)_$(mode)_$(corner).lib))
 
-.PHONY: handoff handoff-b0 handoff-views handoff-pins-fault handoff-sdc-fault
+.PHONY: handoff handoff-b0 handoff-views handoff-spef handoff-pins-fault handoff-sdc-fault
+
+# the SPEF of each corner alone, which the clock report reads
+handoff-spef: $(HANDOFF_SPEF)
 
 # Results named on the command line are taken as they stand, without the flow.
 handoff: $(if $(filter command line,$(origin HANDOFF_RESULTS)),,finish)

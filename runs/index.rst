@@ -192,3 +192,13 @@ SRAM macros' typical-only timing view and are estimates.
      - 0 markers (both)
      - 
      - Fifth full pass
+   * - ``a0-10``, ``b0-4`` (``r10``)
+     - ``42c6ed5``
+     - clean clone, ``make signoff`` at 6 flow threads; both outlines through their post-route stage and antenna rounds, then stopped at the flow's routed-design check (antenna buffers' nets unrouted), no routed database; continued in the same clone at ``46fb89c``
+     - post-route stage: +0.146 (A0), +0.183 (B0), kit's maximum rules
+     - 
+     - +0.075 (A0), +0.042 (B0), kit's minimum rules
+     - 0 (both)
+     - 0 markers (both)
+     - 
+     - Sixth full pass

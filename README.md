@@ -28,32 +28,47 @@ extracted wires, fill and GDS, then the project's checks, the hand-off views
 and every sign-off check for each outline, ending with one line of result for
 each.
 
-The latest run, `r9` (runs, Fifth full pass; every file it read is as in
-commit `0727d71`), built A0 (`a0-9`) to GDS and B0 (`b0-3`) through its
-post-route stage. A full sign-off of A0's build ran beside it
-(`signoff run signoff/remap.toml --record`), and the project's floorplan and
-chain check and clock report were run on A0's routed database. `make
-signoff` itself had not ended when this README was written, so there is no
-result line for either outline, no project check or sign-off of B0, and
-release 1.0 is not made.
+The latest complete layout is run `r9` (runs, Fifth full pass; every file
+it read is as in commit `0727d71`): A0 (`a0-9`) to GDS with a sign-off run of
+A0's build that ended with that session after its `lvs` check, and B0
+(`b0-3`) through its post-route stage. The figures below come from it unless
+another run is named.
+
+Run `r10` (runs, Sixth full pass; a clean clone of `42c6ed5`) laid out both
+outlines through the post-route stage and its antenna rounds. On the stage's
+own extraction with the kit's rules, A0 (`a0-10`) ended with no pin over the
+transition limit and no antenna net over a rule, B0 (`b0-4`) with 53 pins
+over the limit and no antenna net, and hold at +0.075 ns (A0) and +0.042 ns
+(B0). Both then stopped at the flow's routed-design check, because the
+antenna buffers' nets had no routes, and wrote no routed database. Commit
+`46fb89c` fixes that and adds a second round of transition repair; `r10` was
+continued in its clone at `46fb89c` and had not reached a routed database
+when this README was written. There is therefore no sign-off of either
+outline from the present commit, and release 1.0 is not made.
 
 Closed in A0 since `a0-7`: register clock pin transitions at tt_025C_1v80
 (0.121 ns against 150 ps; each clock gate now drives at most 0.040 pF), and
 the address and select registers at their macro pins (farthest 8.6 um, the
 registers are put back after each antenna repair). Open:
 
-- signal transitions at ss_100C_1v60: 187 pins over 0.5 ns in A0, worst
-  0.597 ns, most of them antenna diodes at the far end of long nets; three
-  repairs on the extracted wires were tried (runs, Fifth full pass);
-- two nets over the antenna ratio on met1 after the last repair round;
-- B0: hold -0.038 ns and 164 pins over the transition limit on the flow's
-  own extraction after its post-route stage, and no sign-off from this
-  commit;
+- signal transitions at ss_100C_1v60: 187 pins over 0.5 ns in `a0-9`, worst
+  0.597 ns, most of them antenna diodes at the far end of long nets. The
+  post-route stage had judged them on the flow's own extraction rules, which
+  read 65 of them; it now uses the kit's maximum rules, which read all 187,
+  sizes the drivers up and puts repeaters on the nets that the strongest
+  driver leaves over the limit (0 left in `a0-10` before its stop, 53 in
+  `b0-4`, now followed by a second round);
+- two nets over the antenna ratio on met1 after the last repair round in
+  `a0-9`; `a0-10` mended them with a buffer at each gate, on the flow's
+  check only;
+- B0: no sign-off, hand-off view or project check from a routed database
+  since `b0-3`; B0 hold after the post-route stage was -0.038 ns in `b0-3`
+  and +0.042 ns in `b0-4`, on different extraction rules;
 - the clock gates' own clock inputs see up to 0.295 ns at tt_025C_1v80, inside
   the 0.5 ns limit of every pin but above the 150 ps that the registers meet
   (a weakness, not a target miss).
 
-Open items are listed in `tb/pending`. `runs/signoff.csv` still holds the figures of run `a0-7`, because the recording sign-off run of `a0-9` had not ended. The design has one
+Open items are listed in `tb/pending`. `runs/signoff.csv` still holds the figures of run `a0-7`, because the recording sign-off run of `a0-9` ended before its `record` check. The design has one
 level, so flat timing across a hierarchy does not apply.
 
 | Target (specification) | Limit | Measured (A0 unless B0 is named) | Run, commit |

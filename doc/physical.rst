@@ -276,9 +276,14 @@ full pass). Only the new and resized cells move, and only the nets whose pins
 changed are routed again.
 
 The video tree stays at the east end. A ``clkbuf_16`` at the ``video_clk`` pin
-drives a buffer beside the output FIFO's two read-side clock gates and a
-repeater halfway to the video registers, which feeds a tap for each group of
-ungated video registers, among them the reset synchronizer by the pin. The
+drives a buffer for the groups of ungated video registers within 250 um of
+the south edge (the reset synchronizer, which B0 places 490 um west of the
+pin) and a repeater halfway to the farther groups, which feeds a tap for each
+of them and the output FIFO's two read-side clock gates beside them, so that
+gated and ungated video registers sit at the same depth. With the reset synchronizer's
+tap on the repeater as well, the repeater's net spanned 1,394 um in B0 and
+read 0.62 ns at ss_100C_1v60 on the kit's maximum rules (runs, Sixth full
+pass). The
 tree builder builds the leaf trees below these gates and taps from
 ``clkbuf_8`` and ``clkbuf_16``, in sink clusters of up to 40 within 150 um.
 

@@ -461,10 +461,13 @@ foreach node $nodes {
   }
 }
 
-# video tree: the pin buffer drives a buffer beside the two clock gates of
-# the output FIFO's read side, and north to a repeater, which feeds a tap
-# for each group of free registers, among them the reset synchronizer by the
-# pin
+# video tree: the pin buffer drives a buffer for the groups of free
+# registers within 250 um of the south edge (the reset synchronizer, up to
+# 500 um west of the pin in B0), and north to a repeater, which feeds a tap
+# for each farther group and the two clock gates of the output FIFO's read
+# side beside them. With the southern group on the repeater as well, the
+# repeater's net spanned 1,394 um in B0 of run r9 and read 0.62 ns at
+# ss_100C_1v60 on the kit's maximum rules.
 set cts_nets {}
 set video_net [$block findNet video_clk]
 set video_gates {}
@@ -480,17 +483,48 @@ foreach iterm [$video_net getITerms] {
 }
 set pin_box [[$block findBTerm video_clk] getBBox]
 set video_x [remap::microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-lassign [centroid $video_free] x y
-set video_pin [clock_buffer clock_video_pin $video_x [expr {$core_y0 + 3.0}] $video_net]
-set video_repeater [clock_buffer clock_video_repeater $video_x [expr {($core_y0 + $y) / 2.0}] $video_pin]
-drive_group [clock_buffer clock_video_gates {*}[centroid $video_gates] $video_pin] $video_gates
+set video_y [expr {$core_y0 + 3.0}]
+set video_groups [load_groups $video_free 64 500.0]
+set far_points {}
+set near_points {}
+foreach group $video_groups {
+  lassign [centroid $group] x y
+  if {$y - $video_y > 250.0} {
+    set far_points [concat $far_points $group]
+  } else {
+    set near_points [concat $near_points $group]
+  }
+}
+set video_pin [clock_buffer clock_video_pin $video_x $video_y $video_net]
+set video_repeater ""
+if {$far_points ne {}} {
+  lassign [centroid $far_points] x y
+  set video_repeater [clock_buffer clock_video_repeater $video_x [expr {($core_y0 + $y) / 2.0}] $video_pin]
+}
+set video_near ""
+# The clock gates stand beside the farther groups, so the repeater drives them
+# as it drives the taps, at the same depth.
+if {$video_repeater ne ""} {
+  drive_group $video_repeater $video_gates
+} else {
+  drive_group [clock_buffer clock_video_gates {*}[centroid $video_gates] $video_pin] $video_gates
+}
 set video_taps 0
-foreach group [load_groups $video_free 64 500.0] {
+foreach group $video_groups {
   set name clock_video_tap_$video_taps
   set tap [odb::dbInst_create $block $clock_master $name]
   set net [odb::dbNet_create $block ${name}_output]
   $net setSigType CLOCK
-  [$tap findITerm A] connect $video_repeater
+  lassign [centroid $group] x y
+  if {$y - $video_y > 250.0} {
+    [$tap findITerm A] connect $video_repeater
+  } else {
+    if {$video_near eq ""} {
+      lassign [centroid $near_points] near_x near_y
+      set video_near [clock_buffer clock_video_near $near_x [expr {$near_y + 10.0}] $video_pin]
+    }
+    [$tap findITerm A] connect $video_near
+  }
   [$tap findITerm X] connect $net
   lassign [centroid $group] x y
   $tap setLocation [remap::dbu $x] [remap::dbu $y]

@@ -117,6 +117,37 @@ pins of banks 1 and 6 (0.60 and 0.50 ns) and the list buffer low macro's
 buffering. Whether these remain after the second round is not known until a
 routed database exists; A0's first round had none of them.
 
+The video repeater's net ran from the repeater, halfway up at the pin's x,
+south to the reset synchronizer's tap and north to the taps beside the
+output FIFO: in ``b0-3`` B0 places the reset synchronizer 490 um west of the
+pin, and the net spanned 1,394 um. The tree now drives the groups within
+250 um of the south edge from a buffer of their own, and the FIFO's two
+read-side clock gates from the repeater, beside the taps, in place of a
+buffer on the pin's net that ran 1,000 um north. Judged at the tree stage on
+``r10``'s placed B0 database (placement estimates, ss_100C_1v60, another
+session at 3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tree of ``42c6ed5``
+     - tree with the southern buffer
+   * - Repeater net, half perimeter
+     - 1,394 um
+     - 963 um
+   * - Pin buffer net, half perimeter
+     - 1,365 um
+     - 947 um
+   * - Worst video tree input transition
+     - 0.52 ns
+     - 0.39 ns
+   * - Hold endpoints left by the second repair pass over its margin
+     - 65
+     - 65
+
+This change came after ``r10`` had built its trees, and is not in that run.
+
 The project's clock report read the flow's final SPEF, which the flow's
 pattern rules give. ``make clock-report`` and ``make b0-clock-report`` now
 read the hand-off SPEF of each corner (the kit's maximum, nominal and minimum

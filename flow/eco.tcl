@@ -50,8 +50,9 @@ proc eco_report {stage} {
 }
 
 # Signal nets over the transition limit, as a dictionary from each net's
-# name to its pins over the limit. Clock nets and held nets are left out.
-proc eco_slew_violations {} {
+# name to its pins over the limit. Clock nets are left out, and so are the
+# held nets from macro pin registers unless asked for.
+proc eco_slew_violations {{held 0}} {
   set file [file join $::env(RESULTS_DIR) eco_slew_violators.txt]
   report_check_types -max_slew -violators > $file
   set channel [open $file r]
@@ -70,7 +71,7 @@ proc eco_slew_violations {} {
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] != 1} continue
     set db_net [[remap::block] findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} continue
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || (!$held && [$db_net isDoNotTouch])} continue
     dict lappend nets [get_full_name $net] $pin
   }
   return $nets
@@ -79,15 +80,18 @@ proc eco_slew_violations {} {
 # Sizes up the drivers of the nets that miss the transition limit on the
 # extracted wires, one drive strength a pass. A resized driver keeps its net
 # and that net's extracted parasitics, so each pass is judged on the real
-# wires. Delay cells, clock gates and tie cells are left alone. Returns the
-# number of cells resized.
+# wires. Delay cells, clock gates and tie cells are left alone. The registers
+# at macro pins are sized too, since their held nets get no repeater: in B0
+# of run r9 an sdfxtp_1 1 um from its bank's addr1[7] drove that pin and a
+# scan tap 70 um away at 0.60 ns. Each keeps three spare sites on each side
+# for this (Placement). Returns the number of cells resized.
 proc eco_size_slew_drivers {passes} {
   set strengths {1 2 4 6 8 12 16}
   set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
   set resized 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set drivers {}
-    dict for {name pins} [eco_slew_violations] {
+    dict for {name pins} [eco_slew_violations 1] {
       foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
         set cell [get_cells -of_objects $driver]
         dict set drivers [get_full_name $cell] $cell
@@ -211,10 +215,13 @@ proc eco_masters {} {
 }
 
 # Places the cells that are new or resized since the masters were taken,
-# leaving the others where they are, removes the wires of every net whose
-# pins changed or moved since the pins were taken, ends the incremental
-# global route, routes and extracts again. Returns the cells and nets counts.
-proc eco_route_changes {masters before} {
+# leaving the others where they are, puts the macro pin registers back at
+# their recorded places and orientations (a resized one may have been moved
+# and turned to its row's orientation) with the other cells legalized around
+# them, removes the wires of every net whose pins changed or moved since the
+# pins were taken, ends the incremental global route, routes and extracts
+# again. Returns the cells and nets counts.
+proc eco_route_changes {masters before orients places} {
   # new cells start at their first connected standard cell
   set added 0
   foreach inst [[remap::block] getInsts] {
@@ -252,6 +259,8 @@ proc eco_route_changes {masters before} {
       $inst setPlacementStatus PLACED
     }
   }
+  lassign [remap::put_back_macro_pin_registers $orients $places] turned moved shifted
+  puts "eco: $turned macro pin registers turned back, $moved moved back, $shifted cells legalized around them"
   # Decap placed before detailed routing may stand beside a tie cell, which
   # the padding check would count, so only overlaps and sites are checked.
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
@@ -301,6 +310,8 @@ eco_report "routed"
 
 set before [eco_net_pins]
 set masters [eco_masters]
+set orients [remap::macro_pin_register_orients]
+set places [remap::macro_pin_register_places]
 global_route -start_incremental
 puts "eco clock balance: [balance_leaf_trees 0.30]"
 remap::hold_macro_pin_nets 1
@@ -316,19 +327,21 @@ if {[catch {repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cl
 }
 eco_report "setup repaired"
 eco_repair_transitions_and_hold
-lassign [eco_route_changes $masters $before] added rerouted
+lassign [eco_route_changes $masters $before $orients $places] added rerouted
 puts "eco: $added cells added or resized, $rerouted nets routed again"
 eco_report "repaired"
 
 # A second round judges the first round's repeaters on their extracted
 # wires: in B0 of run r10 the first round left 53 pins over the limit, from
-# 190.
-if {[sta::max_slew_violation_count] > 0} {
+# 190. Clock pins over the limit are left to the tree and call no round.
+if {[dict size [eco_slew_violations 1]] > 0} {
   set before [eco_net_pins]
   set masters [eco_masters]
+  set orients [remap::macro_pin_register_orients]
+  set places [remap::macro_pin_register_places]
   global_route -start_incremental
   eco_repair_transitions_and_hold
-  lassign [eco_route_changes $masters $before] added rerouted
+  lassign [eco_route_changes $masters $before $orients $places] added rerouted
   puts "eco: second round, $added cells added or resized, $rerouted nets routed again"
   eco_report "repaired again"
 }

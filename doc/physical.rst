@@ -142,7 +142,10 @@ After the clock tree, ``flow/post_cts.tcl`` marks every net from an address or
 select register to its macro pin as not to be touched, because repair would
 put a buffer before the pin. The nets are released for antenna repair, since a
 diode cannot join them, and held again around the post-route setup and
-transition repair. The post-route hold repair may put a delay cell on such a
+transition repair, which may still size the register up into its spare
+sites; the stage then puts every such register back at its place and
+orientation and legalizes the other cells around it. The post-route hold
+repair may put a delay cell on such a
 net, beside its register, which stays locked at its pin: the leaf trees are
 padded again on the extracted wires, and a macro's clock can then come later
 than its address registers' (B0 in run r9: -0.001 ns at ``addr1[2]`` of the

@@ -160,10 +160,25 @@ what they share, in place of two copies of it. ``signoff validate`` accepts
 both, and ``signoff run --only lock,design -v`` gives the same items as
 before the split.
 
+The held nets' registers are sized now as well, since those nets get no
+repeater. On B0 of ``r9`` (``b0-3``) the pin was 1 um from an ``sdfxtp_1``
+that also drove a scan tap 70 um away (0.030 pF), and read 0.60 ns. A
+register grows into its spare sites, and after the stage's legalization
+every macro pin register is put back at its recorded place and orientation.
+The stage's logic was run on ``b0-3``'s routed database in a separate
+session with detailed routing left out (so its counts after "routing" are
+not routed figures): it sized 19 drivers, among them macro pin registers,
+added 4 repeaters, moved one register back and legalized 30 cells around it,
+and left 11 pins over the limit before routing, which are the video tree's
+clock pins and the repeaters' unrouted nets.
+
 ``r10`` was then continued in the same clone at ``46fb89c`` (the pull changes
 only ``flow/eco.tcl``, ``flow/antennas_route.tcl`` and documents), so that
 make redoes detailed routing and the later stages from the global routes
-that ``r10`` had written.
+that ``r10`` had written. Before its post-route stages began, the clone was
+moved to ``92f6e34`` (documents, sign-off configurations and the clock
+report's SPEF) and its ``flow/eco.tcl`` taken from ``aac33a6``; the video
+tree of ``b3dce92`` is not in it, since its trees were already built.
 
 The full sign-off of ``a0-9`` that ran beside ``r9`` ended with that
 session after its ``lvs`` check; its ``drc`` and ``record`` checks and its

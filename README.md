@@ -63,7 +63,11 @@ registers are put back after each antenna repair). Open:
   check only;
 - B0: no sign-off, hand-off view or project check from a routed database
   since `b0-3`; B0 hold after the post-route stage was -0.038 ns in `b0-3`
-  and +0.042 ns in `b0-4`, on different extraction rules;
+  and +0.042 ns in `b0-4`, on different extraction rules. On the kit's
+  maximum rules B0's video clock repeater and its taps read 0.62 ns and two
+  SRAM address pins and one select pin up to 0.60 ns; the video tree and the
+  sizing of macro pin registers were changed for this (runs, Sixth full
+  pass) and have not yet been routed;
 - the clock gates' own clock inputs see up to 0.295 ns at tt_025C_1v80, inside
   the 0.5 ns limit of every pin but above the 150 ps that the registers meet
   (a weakness, not a target miss).

@@ -146,6 +146,10 @@ session at 3 threads):
      - 65
      - 65
 
+On ``r10``'s placed A0 database, judged the same way, the repeater's net
+went from 1,195 to 965 um, the pin buffer's from 1,240 to 497 um, and the
+worst video tree input from 0.45 to 0.38 ns.
+
 This change came after ``r10`` had built its trees, and is not in that run.
 
 The project's clock report read the flow's final SPEF, which the flow's

@@ -188,10 +188,19 @@ The full sign-off of ``a0-9`` that ran beside ``r9`` ended with that
 session after its ``lvs`` check; its ``drc`` and ``record`` checks and its
 verdict line never ran.
 
+In the continued run A0's detailed routing ended clean, and its
+post-route stage gave the same figures as before its stop (0 pins over the
+transition limit on its own extraction with the kit's rules, hold +0.075 ns,
+setup +0.146 ns, no second round). Its antenna rounds put buffers at the same
+two gates; after the fourth round the flow's check found no net over a rule,
+and A0's routed database (``5_2_route.odb``) was written, so the buffers'
+nets were routed. B0 was still in detailed routing, and nothing after A0's
+routing stage had run, when this record was written.
+
 Not done in this pass
 ---------------------
 
-- No routed database of ``a0-10`` or ``b0-4``, so no sign-off, project check
+- No final database of ``a0-10`` or ``b0-4``, so no sign-off, project check
   or hand-off view of either; the figures above are the flow's own.
 - The second round of transition repair and the antenna buffers inside the
   incremental global route have not yet run to a routed database.

@@ -42,8 +42,9 @@ over the limit and no antenna net, and hold at +0.075 ns (A0) and +0.042 ns
 (B0). Both then stopped at the flow's routed-design check, because the
 antenna buffers' nets had no routes, and wrote no routed database. Commit
 `46fb89c` fixes that and adds a second round of transition repair; `r10` was
-continued in its clone at `46fb89c` and had not reached a routed database
-when this README was written. There is therefore no sign-off of either
+continued in its clone, and A0's routed database was then written with the
+same figures and no net over an antenna rule on the flow's check; B0 was
+still in detailed routing when this README was written. There is therefore no sign-off of either
 outline from the present commit, and release 1.0 is not made.
 
 Closed in A0 since `a0-7`: register clock pin transitions at tt_025C_1v80

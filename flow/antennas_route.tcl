@@ -45,7 +45,12 @@ proc antenna_buffers {file} {
       error "antenna buffer: no cell $inst_name or net $net_name"
     }
     set iterm [$inst findITerm $mterm_name]
-    set name antenna_buffer_$count
+    # names stay free across calls: a later round numbers on
+    set index $count
+    while {[[remap::block] findInst antenna_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set name antenna_buffer_$index
     set buffer [odb::dbInst_create [remap::block] $master $name]
     set output [odb::dbNet_create [remap::block] ${name}_output]
     $iterm disconnect
@@ -61,36 +66,22 @@ proc antenna_buffers {file} {
   return $count
 }
 
-# antennas left by detailed routing
-# A round reroutes the whole block, so it runs only after a clean detailed
-# route: with markers left, the router would iterate to its limit each time.
-set markers 0
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt r]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr markers
-  }
-}
-close $report
-set rounds 0
-# Two rounds of diodes, then a buffer at each gate that still breaks a rule,
-# and a last round of diodes for the buffers' inputs.
-set report $::env(REPORTS_DIR)/drt_antennas_round.log
-while {$markers == 0 && [check_antennas -report_file $report] > 0 && $rounds < 4} {
-  # as after global routing: the macro pin registers go back to their
-  # places and the other cells are legalized around them; the wires of every
-  # net whose pins changed or moved are removed and routed again
+# One round of antenna repair on the routed database: diodes from the
+# router's repair, or a buffer at each gate in the report when asked. As
+# after global routing, the macro pin registers go back to their places and
+# the other cells are legalized around them; the wires of every net whose
+# pins changed or moved are removed and routed again. A new net gets global
+# routes only if it is made inside the incremental global route: made before
+# it, the buffers' output nets stayed unrouted in run r10.
+proc antenna_round {report buffers label} {
   set orients [remap::macro_pin_register_orients]
   set places [remap::macro_pin_register_places]
   set before [eco_net_pins]
-  # A new net gets global routes only if it is made inside the incremental
-  # global route: made before it, the buffers' output nets stayed unrouted
-  # in run r10.
-  if {$rounds != 2} {
+  if {!$buffers} {
     repair_antennas -ratio_margin 10
   }
   global_route -start_incremental
-  if {$rounds == 2} {
+  if {$buffers} {
     puts "antennas: [antenna_buffers $report] buffers at gates"
   }
   lassign [remap::put_back_macro_pin_registers $orients $places] turned moved shifted
@@ -104,13 +95,52 @@ while {$markers == 0 && [check_antennas -report_file $report] > 0 && $rounds < 4
     incr rerouted
   }
   global_route -end_incremental
-  puts "antennas: round [expr {$rounds + 1}]: $turned macro pin registers turned back, $moved moved back, $shifted cells legalized, $rerouted nets to route again"
+  puts "antennas: $label: $turned macro pin registers turned back, $moved moved back, $shifted cells legalized, $rerouted nets to route again"
   check_placement
   global_connect
   detailed_route {*}$::all_args
-  incr rounds
+}
+
+# Rounds while the check finds a net over a rule, at most as many as the
+# list of kinds (diodes or buffers) has entries. Returns the rounds run.
+proc antenna_rounds {kinds label} {
+  set report $::env(REPORTS_DIR)/drt_antennas_round.log
+  set rounds 0
+  while {$rounds < [llength $kinds] && [check_antennas -report_file $report] > 0} {
+    antenna_round $report [expr {[lindex $kinds $rounds] eq "buffers"}] "$label round [expr {$rounds + 1}]"
+    incr rounds
+  }
+  return $rounds
+}
+
+# markers left by the last detailed route
+proc route_markers {} {
+  set markers 0
+  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt r]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+  return $markers
+}
+
+# antennas left by detailed routing
+# A round reroutes the whole block, so it runs only after a clean detailed
+# route: with markers left, the router would iterate to its limit each time.
+# Two rounds of diodes, then a buffer at each gate that still breaks a rule,
+# and a last round of diodes for the buffers' inputs.
+set markers [route_markers]
+set rounds 0
+if {$markers == 0} {
+  set rounds [antenna_rounds {diodes diodes buffers diodes} antennas]
+  set markers [route_markers]
 }
 puts "antennas: $rounds repair rounds after detailed routing, which left $markers markers"
+
+# transitions after the antenna rounds
+source [file join [file dirname [info script]] transitions_route.tcl]
 
 # Nets with two or more pins and no wire stop the stage after this hook
 # without a database; they are named here, and the database is kept for

@@ -41,7 +41,7 @@ $(B0_RESULTS)/4_cts.odb: $(B0_RESULTS)/3_place.odb flow/clock_tree.tcl flow/post
 	$(B0_MAKE) do-cts
 
 $(B0_RESULTS)/5_route.odb: $(B0_RESULTS)/4_cts.odb flow/global_route.tcl flow/antennas.tcl flow/decap.tcl \
-                           flow/antennas_route.tcl flow/eco.tcl flow/clock_balance.tcl
+                           flow/antennas_route.tcl flow/transitions_route.tcl flow/eco.tcl flow/clock_balance.tcl
 	$(B0_MAKE) do-route
 
 $(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/5_route.odb

@@ -1,0 +1,50 @@
+# Transitions after the antenna rounds, sourced at the end of
+# antennas_route.tcl.
+#
+# The antenna rounds route their nets again, and a long net may come back
+# with a longer detour: in run r10 the post-route repair left no pin over
+# the transition limit on the kit's maximum rules, and after the antenna
+# rounds five nets from placement buffers, each 560 to 820 um long with 20
+# to 34 antenna diodes, read up to 0.569 ns on the same rules. One of them
+# went from 0.432 to 0.568 ns at its far end (runs, Seventh full pass).
+# Each round here extracts again, sizes the drivers of the nets over the
+# limit and puts a repeater halfway on those that the strongest driver
+# leaves over it, repairs hold, routes the changes, and then repairs the
+# antennas that the new wires break (diodes, then buffers at gates, then
+# diodes). A repeater halves the wire behind each gate, which also lowers
+# its antenna ratio. At most two rounds; what is left is reported here and
+# judged by sign-off.
+proc transition_rounds {limit} {
+  for {set round 1} {$round <= $limit} {incr round} {
+    eco_extract
+    set nets [eco_slew_violations 1]
+    eco_report "after the antenna rounds ($round)"
+    if {[dict size $nets] == 0} {
+      return [expr {$round - 1}]
+    }
+    if {[route_markers] != 0} {
+      puts "transitions: [dict size $nets] nets over the limit are left, since the last detailed route left markers"
+      return [expr {$round - 1}]
+    }
+    puts "transitions: round $round on [dict size $nets] nets: [lrange [dict keys $nets] 0 9]"
+    set before [eco_net_pins]
+    set masters [eco_masters]
+    set orients [remap::macro_pin_register_orients]
+    set places [remap::macro_pin_register_places]
+    global_route -start_incremental
+    eco_repair_transitions_and_hold
+    lassign [eco_route_changes $masters $before $orients $places] added rerouted
+    puts "transitions: round $round, $added cells added or resized, $rerouted nets routed again"
+    eco_report "transitions round $round"
+    puts "transitions: round $round, [antenna_rounds {diodes buffers diodes} "antennas after transitions round $round"] antenna rounds"
+  }
+  eco_extract
+  set nets [eco_slew_violations 1]
+  eco_report "after the transition rounds"
+  if {[dict size $nets] > 0} {
+    puts "transitions: [dict size $nets] nets are left over the limit: [lrange [dict keys $nets] 0 9]"
+  }
+  return $limit
+}
+
+puts "transitions: [transition_rounds 2] rounds after the antenna rounds"

@@ -297,6 +297,18 @@ proc eco_repair_transitions_and_hold {} {
   repair_timing -hold -hold_margin 0.05
 }
 
+# A round of transition and hold repair on the routed database, with its
+# changes routed and extracted. Returns the cells and nets counts.
+proc eco_transition_round {} {
+  set before [eco_net_pins]
+  set masters [eco_masters]
+  set orients [remap::macro_pin_register_orients]
+  set places [remap::macro_pin_register_places]
+  global_route -start_incremental
+  eco_repair_transitions_and_hold
+  return [eco_route_changes $masters $before $orients $places]
+}
+
 # The stage's constraints were written out with the port budgets fixed at an
 # earlier stage's mean clock arrival, so the project's constraints are read
 # again, ahead of the parasitics.
@@ -335,13 +347,7 @@ eco_report "repaired"
 # wires: in B0 of run r10 the first round left 53 pins over the limit, from
 # 190. Clock pins over the limit are left to the tree and call no round.
 if {[dict size [eco_slew_violations 1]] > 0} {
-  set before [eco_net_pins]
-  set masters [eco_masters]
-  set orients [remap::macro_pin_register_orients]
-  set places [remap::macro_pin_register_places]
-  global_route -start_incremental
-  eco_repair_transitions_and_hold
-  lassign [eco_route_changes $masters $before $orients $places] added rerouted
+  lassign [eco_transition_round] added rerouted
   puts "eco: second round, $added cells added or resized, $rerouted nets routed again"
   eco_report "repaired again"
 }

@@ -27,13 +27,7 @@ proc transition_rounds {limit} {
       return [expr {$round - 1}]
     }
     puts "transitions: round $round on [dict size $nets] nets: [lrange [dict keys $nets] 0 9]"
-    set before [eco_net_pins]
-    set masters [eco_masters]
-    set orients [remap::macro_pin_register_orients]
-    set places [remap::macro_pin_register_places]
-    global_route -start_incremental
-    eco_repair_transitions_and_hold
-    lassign [eco_route_changes $masters $before $orients $places] added rerouted
+    lassign [eco_transition_round] added rerouted
     puts "transitions: round $round, $added cells added or resized, $rerouted nets routed again"
     eco_report "transitions round $round"
     puts "transitions: round $round, [antenna_rounds {diodes buffers diodes} "antennas after transitions round $round"] antenna rounds"

@@ -286,7 +286,12 @@ of them and the output FIFO's two read-side clock gates beside them, so that
 gated and ungated video registers sit at the same depth. With the reset synchronizer's
 tap on the repeater as well, the repeater's net spanned 1,394 um in B0 and
 read 0.62 ns at ss_100C_1v60 on the kit's maximum rules (runs, Sixth full
-pass). The
+pass). The southern groups then reach their registers about 0.6 ns ahead of
+the others (run r11: the reset synchronizer 0.61 ns ahead of the mean of the
+video clock's port registers, against 0.5 ns), so after the tree and again
+after routing the video taps and read-side gates are padded with delay cells
+as the core clock's leaf trees are, up to the latest video register less
+0.3 ns (runs, Seventh full pass). The
 tree builder builds the leaf trees below these gates and taps from
 ``clkbuf_8`` and ``clkbuf_16``, in sink clusters of up to 40 within 150 um.
 
@@ -333,6 +338,17 @@ orientation, while ``flow/macro_registers.tcl`` turns many of them R180 so
 that their outputs face the pins. Their places and orientations are recorded
 before each repair and restored after it, the other cells are legalized
 around them, and the nets of every cell that moved are routed again.
+
+The antenna rounds route their nets again, and a long net can come back
+with a longer detour: in run r10 five placement buffer nets went over the
+transition limit this way after the post-route repair had left none.
+``flow/transitions_route.tcl`` therefore extracts each corner again after
+the antenna rounds and, while a signal net is over the limit, runs up to two
+more rounds of sizing, repeaters and hold repair, each routed and followed by
+antenna rounds (diodes, buffers at gates, diodes). Extraction orders each
+net's wires and drops the detailed router's patches (the minimum-area pieces
+of met1 to met4), so the stage ends with one more detailed route, and stops
+if that route leaves any marker (runs, Seventh full pass).
 
 B0 outline
 ----------

@@ -1,10 +1,10 @@
-# late arrival of the rising core clock edge at a pin, in ns
-proc clock_arrival {pin} {
+# late arrival of a clock's rising edge at a pin, in ns
+proc clock_arrival {pin {clock core_clk}} {
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ core_clk \^ \(clock prop\)} [$path tag]]} {
+    if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
       set time [expr {[$path arrival] * 1e9}]
       if {$latest eq "" || $time > $latest} {
         set latest $time
@@ -15,7 +15,8 @@ proc clock_arrival {pin} {
   return $latest
 }
 
-# clock gate or tap buffer at the head of a register's leaf tree
+# clock gate or tap buffer (of either tree) at the head of a register's leaf
+# tree
 proc leaf_head {pin} {
   while 1 {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
@@ -23,7 +24,7 @@ proc leaf_head {pin} {
       return ""
     }
     set cell [get_cells -of_objects $driver]
-    if {[string match *lclkp* [get_property $cell ref_name]] || [string match clock_tap_* [get_full_name $cell]]} {
+    if {[string match *lclkp* [get_property $cell ref_name]] || [string match clock_tap_* [get_full_name $cell]] || [string match clock_video_tap_* [get_full_name $cell]]} {
       return $cell
     }
     set pin [get_pins -of_objects $cell -filter "direction==input"]
@@ -34,8 +35,11 @@ proc leaf_head {pin} {
 # so the early ones get delay cells at their head, up to the latest register
 # less the skew allowed. Delay cells, not stronger drive, set the
 # difference, because the latest leaves already run at the shortest
-# practical latency.
-proc balance_leaf_trees {target_skew} {
+# practical latency. The video tree is balanced the same way: its taps
+# within 250 um of the south edge hang on a buffer of their own, and in A0
+# of run r11 the video reset synchronizer's clock came 0.61 ns ahead of the
+# mean of the video clock's port registers at ss_100C_1v60 (limit 0.5 ns).
+proc balance_leaf_trees {target_skew {clock core_clk}} {
   # delays at ss_100C_1v60 into a light load, in ns
   set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.80
@@ -48,7 +52,7 @@ proc balance_leaf_trees {target_skew} {
   set latest 0.0
   foreach pin [all_registers -clock_pins] {
     if {[string match *lclkp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set time [clock_arrival $pin]
+    set time [clock_arrival $pin $clock]
     if {$time eq ""} continue
     set head [leaf_head $pin]
     if {$head eq ""} continue

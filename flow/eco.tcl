@@ -326,6 +326,7 @@ set orients [remap::macro_pin_register_orients]
 set places [remap::macro_pin_register_places]
 global_route -start_incremental
 puts "eco clock balance: [balance_leaf_trees 0.30]"
+puts "eco clock balance, video clock: [balance_leaf_trees 0.30 video_clk]"
 remap::hold_macro_pin_nets 1
 # Setup on the extracted wires, to 0.1 ns, by sizing only: the estimates
 # before routing read the long enable nets of the cloned clock gates about

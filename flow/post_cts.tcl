@@ -14,6 +14,8 @@ estimate_parasitics -placement
 puts "clock balance: [balance_leaf_trees 0.30]"
 estimate_parasitics -placement
 puts "clock balance: [balance_leaf_trees 0.30]"
+estimate_parasitics -placement
+puts "clock balance, video clock: [balance_leaf_trees 0.30 video_clk]"
 
 # The port budgets count from the mean clock arrival, which exists only now
 # that the tree is built, so the constraints are read again before repair.

@@ -42,3 +42,15 @@ proc transition_rounds {limit} {
 }
 
 puts "transitions: [transition_rounds 2] rounds after the antenna rounds"
+
+# Extraction orders each net's wires and drops the router's patches: in run
+# r10 the routed database of A0 had 5,315 patch rectangles, and none once
+# extract_parasitics had read it. A0 of run r11 ended on this check's
+# extraction, and sign-off then read 1,807 met3 pieces under the minimum
+# area and two met1 markers. A last detailed route puts the patches back.
+detailed_route {*}$::all_args
+set markers [route_markers]
+puts "transitions: $markers markers after the last detailed route"
+if {$markers != 0} {
+  error "transitions: the last detailed route left $markers markers"
+}

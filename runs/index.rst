@@ -202,3 +202,13 @@ SRAM macros' typical-only timing view and are estimates.
      - 0 markers (both)
      - 
      - Sixth full pass
+   * - ``a0-11``, ``b0-5`` (``r11``)
+     - ``b75e99a``
+     - clean clone of ``cc84a5e`` moved to ``2842793`` during its first detailed routing and to ``b75e99a`` before its sign-off runs (only routing-stage scripts, open items and documents changed), ``make signoff`` at 7 flow threads; both outlines to GDS with every step; a full sign-off of A0 with ``--record`` beside it
+     - +0.071 (A0, sign-off, ``func``, ss)
+     - 
+     - +0.076 (A0, ff)
+     - 0 (both)
+     - 0 markers (both); sign-off: 1,807 met3 pieces under the minimum area (A0)
+     - 68,788 placed, 741,990
+     - Seventh full pass

@@ -12,7 +12,7 @@ standard cells.
 ![Routed remap, A0 outline, signal wires only](doc/layout_routed.png)
 
 The picture (`make picture`) shows the signal wires of the routed A0
-database of run `a0-9` at commit `0727d71`: banks in two rows around the
+database of run `a0-11` at commit `b75e99a`: banks in two rows around the
 central channel, the list buffer in the west of the channel, and the output
 FIFO beside the east pins. Nets between the channel and the bank rows pass
 through the gaps between the banks and between the two list buffer macros.
@@ -28,75 +28,81 @@ extracted wires, fill and GDS, then the project's checks, the hand-off views
 and every sign-off check for each outline, ending with one line of result for
 each.
 
-The latest complete layout is run `r9` (runs, Fifth full pass; every file
-it read is as in commit `0727d71`): A0 (`a0-9`) to GDS with a sign-off run of
-A0's build that ended with that session after its `lvs` check, and B0
-(`b0-3`) through its post-route stage. The figures below come from it unless
-another run is named.
+The latest complete layout is run `r11` (runs, Seventh full pass): `make
+signoff` from a clean clone, moved forward during its first detailed
+routing to commits that change only the routing stage's scripts, the open
+items and documents, so that every file it read is as in commit `b75e99a`.
+It built A0 (`a0-11`) and B0 (`b0-5`) to GDS and ran every project check and
+both sign-off configurations. The figures below come from it unless another
+run is named.
 
-Run `r10` (runs, Sixth full pass; a clean clone of `42c6ed5`) laid out both
-outlines through the post-route stage and its antenna rounds. On the stage's
-own extraction with the kit's rules, A0 (`a0-10`) ended with no pin over the
-transition limit and no antenna net over a rule, B0 (`b0-4`) with 53 pins
-over the limit and no antenna net, and hold at +0.075 ns (A0) and +0.042 ns
-(B0). Both then stopped at the flow's routed-design check, because the
-antenna buffers' nets had no routes, and wrote no routed database. Commit
-`46fb89c` fixes that and adds a second round of transition repair; `r10` was
-continued in its clone, and A0's routed database was then written with the
-same figures and no net over an antenna rule on the flow's check; B0 was
-still in detailed routing when this README was written. There is therefore no sign-off of either
-outline from the present commit, and release 1.0 is not made.
+A0 in `a0-11` passes every sign-off check but three, among them setup
+(+0.071 ns), hold (+0.076 ns), transitions (none over 0.5 ns, from 187 pins
+in `a0-9`), antennas, LVS, IR drop and power; the floorplan and chain check,
+the scan shift simulation and the clock report pass on its final database.
+Open in A0:
 
-Closed in A0 since `a0-7`: register clock pin transitions at tt_025C_1v80
-(0.121 ns against 150 ps; each clock gate now drives at most 0.040 pF), and
-the address and select registers at their macro pins (farthest 8.6 um, the
-registers are put back after each antenna repair). Open:
+- `routing` and `drc`: 1,807 met3 pieces under the minimum area and two met1
+  markers. The routing stage ended on an extraction (the new check of
+  transitions after the antenna rounds), and extraction drops the detailed
+  router's patches (run `r10`'s routed database had 5,315, and none after
+  extraction). Commit `f0edc4f` ends the stage with a detailed route; in
+  `r10`, whose stage ended on a detailed route after its extraction, both
+  checks passed. Not yet routed.
+- `clocks`: the video clock's port skew at ss_100C_1v60 is 0.608 ns against
+  0.5 ns. The southern video groups, which have their own buffer since
+  `b3dce92`, reach the reset synchronizer 0.61 ns ahead of the mean of the
+  port registers. Commit `f0edc4f` pads the video taps with delay cells as
+  the core leaf trees are; judged at the tree stage on `a0-11`'s placed
+  database, the synchronizer went from 0.73 to 0.16 ns ahead of the mean of
+  all video registers. Not yet routed.
 
-- signal transitions at ss_100C_1v60: 187 pins over 0.5 ns in `a0-9`, worst
-  0.597 ns, most of them antenna diodes at the far end of long nets. The
-  post-route stage had judged them on the flow's own extraction rules, which
-  read 65 of them; it now uses the kit's maximum rules, which read all 187,
-  sizes the drivers up and puts repeaters on the nets that the strongest
-  driver leaves over the limit (0 left in `a0-10` before its stop, 53 in
-  `b0-4`, now followed by a second round);
-- two nets over the antenna ratio on met1 after the last repair round in
-  `a0-9`; `a0-10` mended them with a buffer at each gate, on the flow's
-  check only;
-- B0: no sign-off, hand-off view or project check from a routed database
-  since `b0-3`; B0 hold after the post-route stage was -0.038 ns in `b0-3`
-  and +0.042 ns in `b0-4`, on different extraction rules. On the kit's
-  maximum rules B0's video clock repeater and its taps read 0.62 ns and two
-  SRAM address pins and one select pin up to 0.60 ns; the video tree and the
-  sizing of macro pin registers were changed for this (runs, Sixth full
-  pass) and have not yet been routed;
-- the clock gates' own clock inputs see up to 0.295 ns at tt_025C_1v80, inside
-  the 0.5 ns limit of every pin but above the 150 ps that the registers meet
-  (a weakness, not a target miss).
+B0 in `b0-5` has the same two causes (1,432 met3 pieces under the minimum
+area and one met1 notch; port skew 0.615 ns), and besides:
 
-Open items are listed in `tb/pending`. `runs/signoff.csv` still holds the figures of run `a0-7`, because the recording sign-off run of `a0-9` ended before its `record` check. The design has one
-level, so flat timing across a hierarchy does not apply.
+- `electrical`: 5 pins over 0.5 ns at ss_100C_1v60, worst 0.545 ns at bank
+  1's `addr1[7]`, on nets from macro pin registers that the post-route
+  repair sizes but does not buffer;
+- the floorplan check on the final database: the hold repair put a delay
+  cell between the register and the pin at two macro pins
+  (`u_list_buffer.u_sram_low/addr1[3]` and bank 1's `addr0[0]`), which the
+  check does not allow.
+
+B0's pins match A0's and the committed pin file, its scan shift simulation
+and clock report pass, and its hand-off views build. Since none of the items
+above has had its fix routed, neither outline is signed off and release 1.0
+is not made.
+
+A weakness, not a target miss: the clock gates' own clock inputs see up to
+0.289 ns at tt_025C_1v80 (B0 0.325 ns), inside the 0.5 ns limit of every pin
+but above the 150 ps that the registers meet.
+
+Open items are listed in `tb/pending`. `runs/signoff.csv` holds the figures
+of `a0-11` (the full sign-off with `--record` that ran beside `r11`). The
+design has one level, so flat timing across a hierarchy does not apply.
 
 | Target (specification) | Limit | Measured (A0 unless B0 is named) | Run, commit |
 |---|---|---|---|
-| Block time, sustained workload | at most 528 core clocks | passes (sign-off `bench`) | `a0-9`, `0727d71` |
-| Setup and hold slack, both modes, all corners | not negative | passes (sign-off `slack`, 45 of 45 items) | `a0-9`, `0727d71` |
-| Core clock insertion delay | at most 3.5 ns | 3.072 ns at ss_100C_1v60 with the 5% late derate (2.926 ns without), 1.828 at tt, 1.302 at ff; B0 3.024 ns at ss | `make clock-report`, `a0-9` and `b0-3`, `0727d71` |
-| Core clock skew | at most 0.7 ns | 0.525 ns at ss_100C_1v60, 0.328 at tt, 0.231 at ff; B0 0.527, 0.361, 0.284 | `make clock-report`, `a0-9` and `b0-3`, `0727d71` |
-| Register clock pin slew at tt_025C_1v80 | at most 150 ps | 121 ps (B0 128 ps); sign-off `clocks` passes | `make clock-report`, sign-off `clocks`, `a0-9`, `0727d71` |
-| Transitions at ss_100C_1v60 | at most 0.5 ns | 0.597 ns, 187 pins over (open) | sign-off `electrical`, `a0-9`, `0727d71` |
-| Static IR drop per rail | 3% | 0.59% on VDD | sign-off `ir`, `a0-9`, `0727d71` |
-| Die area (A0 outline goal) | at most 7,310,000 um2 | 7,309,930 um2 (3,812.02 x 1,917.60 um) | sign-off `goals`, `a0-7`, `228d2c7` |
-| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis | sign-off `size`, `a0-7`, `228d2c7` |
+| Block time, sustained workload | at most 528 core clocks | 513 clocks, passes (sign-off `bench`) | `a0-11`, `b75e99a` |
+| Setup and hold slack, both modes, all corners | not negative | setup +0.071 ns (ss_100C_1v60), hold +0.076 ns (ff_n40C_1v95); B0 passes too (sign-off `slack`, 45 of 45 items each) | `a0-11` and `b0-5`, `b75e99a` |
+| Core clock insertion delay | at most 3.5 ns | 3.180 ns at ss_100C_1v60 with the 5% late derate, 1.819 at tt, 1.222 at ff; B0 3.129, 1.801, 1.213 | `make clock-report`, `a0-11` and `b0-5`, `b75e99a` |
+| Core clock skew | at most 0.7 ns | 0.525 ns at ss_100C_1v60, 0.300 at tt, 0.191 at ff; B0 0.544, 0.329, 0.209 | `make clock-report`, `a0-11` and `b0-5`, `b75e99a` |
+| Register clock pin slew at tt_025C_1v80 | at most 150 ps | 118 ps (B0 125 ps) | `make clock-report`, `a0-11` and `b0-5`, `b75e99a` |
+| Port skew of each clock (sign-off `clocks`) | at most 0.5 ns in `func` | core clock passes; video clock 0.608 ns at ss_100C_1v60 (B0 0.615), open | sign-off `clocks`, `a0-11` and `b0-5`, `b75e99a` |
+| Transitions at ss_100C_1v60 | at most 0.5 ns | passes, no pin over; B0 0.545 ns, 5 pins over (open) | sign-off `electrical`, `a0-11` and `b0-5`, `b75e99a` |
+| Static IR drop per rail | 3% | 0.59% on VDD | sign-off `ir`, `a0-11`, `b75e99a` |
+| Die area (A0 outline goal) | at most 7,310,000 um2 | 7,309,930 um2 (3,812.02 x 1,917.60 um) | sign-off `goals`, `a0-11`, `b75e99a` |
+| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis | sign-off `size`, `a0-11`, `b75e99a` |
 | Utilization at floorplan | 43% | 42.92% | RTL freeze, `place-3`, `5fb443b` |
-| B0 outline | 48.0% utilization, whole sites | core width 3,390.66 um (7,371 sites), die 3,410.90 x 1,917.60 um | B0 floorplan check, `b0-3`, `0727d71` |
-| Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes on both outlines | `make scan-shift-final`, `b0-scan-shift-final`, `a0-9` and `b0-3`, `0727d71` |
-| Address and select registers at their macro pins | within 10 um | 8.6 um (both outlines) | `make check-final`, `b0-check-final`, `a0-9` and `b0-3`, `0727d71` |
-| Coverage | 90% of lines and branches | passes | sign-off `coverage`, `a0-9`, `0727d71` |
-| Mutants caught | 85% of 30, 70% of 20 in control | passes | sign-off `mutants`, `a0-9`, `0727d71` |
-| Routing | clean | passes | sign-off `routing`, `a0-9`, `0727d71` |
-| Antennas | clean | 2 nets over the ratio (open) | sign-off `antenna`, `a0-9`, `0727d71` |
-| LVS | clean | passes, 11 of 11 items | sign-off `lvs`, `a0-9`, `0727d71` |
-| DRC | clean | not ended in this run; passed in `a0-7` | sign-off `drc`, `a0-7`, `228d2c7` |
+| B0 outline | 48.0% utilization, whole sites | core width 3,390.66 um (7,371 sites), die 3,410.90 x 1,917.60 um; pins as A0's and as the committed pin file | B0 floorplan check, `make handoff-b0`, `b0-5`, `b75e99a` |
+| Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes on both outlines | `make scan-shift-final`, `b0-scan-shift-final`, `a0-11` and `b0-5`, `b75e99a` |
+| Address and select registers at their macro pins | within 10 um, driven straight | 8.6 um (both outlines); B0 has a hold delay cell at two pins (open) | `make check-final`, `b0-check-final`, `a0-11` and `b0-5`, `b75e99a` |
+| Coverage | 90% of lines and branches | 99.0% and 98.4%, passes | sign-off `coverage`, `a0-11`, `b75e99a` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100%, passes | sign-off `mutants`, `a0-11`, `b75e99a` |
+| Routing | clean | 1,807 met3 pieces under the minimum area (B0 1,432 and one met1 notch), open | sign-off `routing`, `a0-11` and `b0-5`, `b75e99a` |
+| Antennas | clean | passes (both outlines) | sign-off `antenna`, `a0-11` and `b0-5`, `b75e99a` |
+| LVS | clean | passes, 11 of 11 items | sign-off `lvs`, `a0-11`, `b75e99a` |
+| DRC | clean | 1,807 met3 minimum-area and 2 met1 markers (m3.6, m1.1, m1.2), open; passed in `a0-10` | sign-off `drc`, `a0-11`, `b75e99a` |
 
 Timing and the clock figures rest on the SRAM macros' typical-only timing
 view (with 10% derates) and are estimates. The clock report judges the

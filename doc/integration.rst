@@ -109,9 +109,9 @@ in A0), and met5 is not obstructed between those pins and the die edge.
 
 The static IR drop is shared between the levels of the chip, because the drops
 add. The block's own share is 3% of the supply on each rail, measured from the
-strap ends with 4 mW in each SRAM macro. Run ``a0-6`` gave 0.678% (12.2 mV) at
-165.5 mW for A0 with every strap fed at both ends. B0's figure comes from its
-own sign-off run. The drop of the chip's grid up to the strap ends comes on
+strap ends with 4 mW in each SRAM macro. With every strap fed at both ends,
+run ``a0-11`` gave 0.59% (10.6 mV) at 159.4 mW for A0, and run ``b0-5`` 0.53%
+(9.5 mV) at 160.0 mW for B0 (runs, Seventh full pass). The drop of the chip's grid up to the strap ends comes on
 top and is the chip's to budget. A strap fed at one end only is not covered by
 these figures.
 
@@ -131,31 +131,40 @@ block's west pins. The AXI budgets of 4.8 ns hold only if the core clock
 reaches the block's registers within 3.5 ns of its ``core_clk`` pin at
 ss_100C_1v60, with at most 0.7 ns between the earliest and the latest
 register, so that the chip's tree can match the switch's port registers to
-them. The clock report of run ``a0-9`` (runs, Fifth full pass) reads the
-routed A0 database with the flow's extracted parasitics and a ``buf_2``
-driving the clock pin.
+them. The clock reports of runs ``a0-11`` and ``b0-5`` (runs, Seventh full
+pass, commit ``b75e99a``) read each outline's routed database with the
+hand-off SPEF of each corner and a ``buf_2`` driving the clock pin.
 
-===============  ========================  ============  ==========
-Corner           Latest (without derate)   Earliest      Skew
-===============  ========================  ============  ==========
-ss_100C_1v60     3.072 ns (2.926 ns)       2.547 ns      0.525 ns
-tt_025C_1v80     1.828 ns (1.741 ns)       1.500 ns      0.328 ns
-ff_n40C_1v95     1.302 ns (1.240 ns)       1.071 ns      0.231 ns
-===============  ========================  ============  ==========
+===============  ========================  ============  ==========  ========================  ============  ==========
+Corner           A0 latest (no derate)     A0 earliest   A0 skew     B0 latest (no derate)     B0 earliest   B0 skew
+===============  ========================  ============  ==========  ========================  ============  ==========
+ss_100C_1v60     3.180 ns (3.028 ns)       2.655 ns      0.525 ns    3.129 ns (2.980 ns)       2.585 ns      0.544 ns
+tt_025C_1v80     1.819 ns (1.732 ns)       1.519 ns      0.300 ns    1.801 ns (1.716 ns)       1.472 ns      0.329 ns
+ff_n40C_1v95     1.222 ns (1.164 ns)       1.032 ns      0.191 ns    1.213 ns (1.155 ns)       1.004 ns      0.209 ns
+===============  ========================  ============  ==========  ========================  ============  ==========
 
 Latest and earliest include the constraints' 5% late derate, and the latest
-is also given without it. In that run the register clock pins saw at most
-0.121 ns at tt_025C_1v80 and the clock gates' inputs at most 0.295 ns. B0's
-figures come from its own clock report, which had not run from this commit
-when these notes were written.
+is also given without it. In these runs the register clock pins saw at most
+0.118 ns (A0) and 0.125 ns (B0) at tt_025C_1v80, and the clock gates' inputs
+at most 0.289 and 0.325 ns. In both runs the video clock's reset
+synchronizer is clocked about 0.6 ns ahead of the other video port registers
+at ss_100C_1v60, which sign-off's port skew check does not accept; the
+layout that mends it has not been routed (see the README's status).
 
 The timing models carry the block's own insertion delays as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. In them
 the clock pin is driven ideally, no derate applies and the parasitics are those
 of the hand-off views, so their figures are lower than the clock report's.
-From the hand-off views of run ``a0-6`` the core clock reaches its registers
-between 2.653 and 3.134 ns at ss_100C_1v60, 1.498 and 1.799 ns at tt_025C_1v80
-and 0.995 and 1.214 ns at ff_n40C_1v95 (rising edge).
+From the hand-off views of the same runs, the core clock's rising edge
+reaches the registers between these times:
+
+===============  ======================  ======================
+Corner           A0                      B0
+===============  ======================  ======================
+ss_100C_1v60     2.421 to 2.921 ns       2.349 to 2.868 ns
+tt_025C_1v80     1.388 to 1.674 ns       1.341 to 1.654 ns
+ff_n40C_1v95     0.944 to 1.125 ns       0.916 to 1.115 ns
+===============  ======================  ======================
 
 Resets
 ------
@@ -204,7 +213,7 @@ synchronizers are bypassed so that the reset pins reach the registers
 directly. Nine chains run from ``scan_in[k]`` to ``scan_out[k]``.
 
 =====  ==============  ===========================================
-Chain  Clock           Length in run ``a0-6``
+Chain  Clock           Length in runs ``a0-11`` and ``b0-5``
 =====  ==============  ===========================================
 0-7    ``core_clk``    1,144 or 1,145 flops
 8      ``video_clk``   101 flops

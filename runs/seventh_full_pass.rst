@@ -167,7 +167,7 @@ Sign-off, by class, against ``a0-10``:
    * - ``drc``
      - passed
      - 1,807 (m3.6) and two met1 markers (m1.1, m1.2)
-     - see below
+     - 1,432 (m3.6) and two m1.1 markers at the notch
    * - ``clocks``
      - passed
      - video clock port skew 0.608 ns at ss (limit 0.5)
@@ -182,7 +182,11 @@ Sign-off, by class, against ``a0-10``:
      - failed: a hold delay cell at two macro pins
 
 The make's own ``signoff run`` of each outline ran after the project's
-steps; the separate ``--record`` run of A0 gave the figures above and
+steps. B0's verdict was SIGNOFF FAIL (25 passed; failed: routing, drc,
+clocks, electrical and record, the last because ``runs/signoff.csv`` has no
+B0 row), with setup +0.097 ns, hold +0.051 ns, IR drop 0.53% and 160.0 mW.
+Sign-off's own note on the routing check names the same cause as below: no
+wire has a patch, since ``extract_parasitics`` drops them. the separate ``--record`` run of A0 gave the figures above and
 ``runs/signoff.csv``. B0's pins, as compared with A0's and with the
 committed pin file, its scan shift simulation, its clock report (insertion
 3.129 ns and skew 0.544 ns at ss_100C_1v60, register clock pins 0.125 ns at

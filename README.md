@@ -68,7 +68,10 @@ area and one met1 notch; port skew 0.615 ns), and besides:
   (`u_list_buffer.u_sram_low/addr1[3]` and bank 1's `addr0[0]`), which the
   check does not allow.
 
-B0's pins match A0's and the committed pin file, its scan shift simulation
+B0 passes setup (+0.097 ns), hold (+0.051 ns), IR drop (0.53%) and power
+(160.0 mW) at sign-off; its `record` check fails because `runs/signoff.csv`
+has no B0 row yet (no B0 sign-off has run with `--record`). B0's pins match
+A0's and the committed pin file, its scan shift simulation
 and clock report pass, and its hand-off views build. Since none of the items
 above has had its fix routed, neither outline is signed off and release 1.0
 is not made.

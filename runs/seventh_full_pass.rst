@@ -181,8 +181,11 @@ Sign-off, by class, against ``a0-10``:
      - passed (registers within 8.6 um)
      - failed: a hold delay cell at two macro pins
 
-The make's own ``signoff run`` of each outline ran after the project's
-steps. B0's verdict was SIGNOFF FAIL (25 passed; failed: routing, drc,
+``make signoff`` ended at 16:13 with "remap: 8 passed, 1 failed" (the
+sign-off step: SIGNOFF FAIL, 26 passed; failed: routing, drc, clocks, as in
+the ``--record`` run) and "remap_b0: 6 passed, 2 failed" (``b0-check-final``
+and the sign-off step). The make's own ``signoff run`` of each outline ran
+after the project's steps. B0's verdict was SIGNOFF FAIL (25 passed; failed: routing, drc,
 clocks, electrical and record, the last because ``runs/signoff.csv`` has no
 B0 row), with setup +0.097 ns, hold +0.051 ns, IR drop 0.53% and 160.0 mW.
 Sign-off's own note on the routing check names the same cause as below: no

@@ -33,8 +33,10 @@ signoff` from a clean clone, moved forward during its first detailed
 routing to commits that change only the routing stage's scripts, the open
 items and documents, so that every file it read is as in commit `b75e99a`.
 It built A0 (`a0-11`) and B0 (`b0-5`) to GDS and ran every project check and
-both sign-off configurations. The figures below come from it unless another
-run is named.
+both sign-off configurations, ending with "remap: 8 passed, 1 failed" (the
+sign-off step) and "remap_b0: 6 passed, 2 failed" (the floorplan check and
+the sign-off step). The figures below come from it unless another run is
+named.
 
 A0 in `a0-11` passes every sign-off check but three, among them setup
 (+0.071 ns), hold (+0.076 ns), transitions (none over 0.5 ns, from 187 pins

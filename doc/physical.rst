@@ -145,12 +145,22 @@ diode cannot join them, and held again around the post-route setup and
 transition repair, which may still size the register up into its spare
 sites; the stage then puts every such register back at its place and
 orientation and legalizes the other cells around it. The post-route hold
-repair may put a delay cell on such a
-net, beside its register, which stays locked at its pin: the leaf trees are
+repair works in two steps. It repairs every other endpoint to a 0.05 ns margin
+with these nets held, and then frees them and repairs to 0.02 ns, so that a
+delay cell goes on such a net, beside its register, only where the pin's hold
+is nearly missed. The register stays locked at its pin. The leaf trees are
 padded again on the extracted wires, and a macro's clock can then come later
 than its address registers' (B0 in run r9: -0.001 ns at ``addr1[2]`` of the
-list buffer's low macro at ff_n40C_1v95). The floorplan check measures both
-reaches.
+list buffer's low macro at ff_n40C_1v95). With one 0.05 ns margin for all
+pins, B0 of run r11 got delay cells at two pins whose hold without them was
+about 0.02 and 0.03 ns on sign-off's fast extraction. The plan gives each pin
+group "its own register and driver within about 10 um" (Remap engine
+architecture, Read pipeline). The floorplan check therefore accepts a pin
+driven by its register or by one delay cell that serves only macro pins and
+whose input comes straight from a register. It holds both the register and the
+delay cell within the group's reach of the pin, and lists the pins driven
+through a delay cell. Its fault run puts a delay cell 40 um from a bank's
+``addr1[0]`` and must fail.
 
 Scan chains
 -----------
@@ -384,7 +394,13 @@ and stitching. The placer removes every buffer before it starts, so
 ``flow/floorplan_b0.tcl`` marks the nets around the stitching buffers as not
 to be touched, and ``flow/global_place_b0.tcl`` releases them after global
 placement. Marking the buffers themselves would stop the placer's
-timing-driven repair (RSZ-3006). Placement, repair, hold buffers and clock
+timing-driven repair (RSZ-3006). Global placement then pulls each tap after a
+macro pin register towards the next flop of its chain: in B0 of run r11, 28
+of the 516 taps ended more than 20 um from their registers (A0: 2), up to
+154 um, and the nets from the registers at ``addr1[7]`` of banks 1 and 6
+missed the transition limit at ss_100C_1v60 (0.545 and 0.504 ns). So
+``flow/global_place_b0.tcl`` also sets every tap back on its register before
+legalization, where A0's stitching puts it. Placement, repair, hold buffers and clock
 trees are B0's own, so B0's cells differ from A0's only in sizes, buffers and
 cloned clock gates.
 

@@ -70,7 +70,10 @@ proc eco_slew_violations {{held 0}} {
     }
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] != 1} continue
-    set db_net [[remap::block] findNet [get_full_name $net]]
+    # the database keeps bus bits escaped (a\[0\]), so a net is found by
+    # its object and not by the timer's name: by name, run r11 skipped
+    # every net and driver named with a bus bit
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || (!$held && [$db_net isDoNotTouch])} continue
     dict lappend nets [get_full_name $net] $pin
   }
@@ -99,7 +102,7 @@ proc eco_size_slew_drivers {passes} {
     }
     set changed 0
     dict for {name cell} $drivers {
-      set inst [[remap::block] findInst $name]
+      set inst [sta::sta_to_db_inst $cell]
       if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
       set master [[$inst getMaster] getName]
       if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family strength]} continue
@@ -282,19 +285,24 @@ proc eco_route_changes {masters before orients places} {
   return [list $added $rerouted]
 }
 
-# Transitions, then hold. Hold may put a delay cell between a macro pin
-# register and its pin: the register stays locked at its pin, and the delay
-# cell is placed beside it. Padding a macro's leaf tree at the tree and after
+# Transitions, then hold. Hold is repaired to a 0.05 ns margin with the
+# nets from the macro pin registers held, and then to 0.02 ns with them
+# free, so that a delay cell stands between a macro pin register and its pin
+# only where the pin's hold is nearly missed. A delay cell there leaves the
+# register at its pin. Padding a macro's leaf tree at the tree and after
 # routing moves its clock later than its address registers' (B0 in run r9:
 # -0.001 ns at addr1[2] of the list buffer's low macro on the fast corner's
-# minimum wires).
+# minimum wires). With one margin of 0.05 ns for every pin, B0 of run r11
+# got delay cells at two pins whose hold without them was about 0.02 and
+# 0.03 ns on sign-off's fast extraction, 13 um from the pin.
 proc eco_repair_transitions_and_hold {} {
   remap::hold_macro_pin_nets 1
   puts "eco: [eco_size_slew_drivers 4] drivers sized up for transitions"
   puts "eco: [eco_repeat_slow_nets] repeaters on nets that the strongest driver leaves over the limit"
   eco_report "transitions repaired"
-  remap::hold_macro_pin_nets 0
   repair_timing -hold -hold_margin 0.05
+  remap::hold_macro_pin_nets 0
+  repair_timing -hold -hold_margin 0.02
 }
 
 # A round of transition and hold repair on the routed database, with its

@@ -42,12 +42,17 @@ check-floorplan:
 early: place
 	signoff run signoff/remap.toml --early $(FLOW_RESULTS)/3_place.odb
 
-# the floorplan check must fail on a placed database with one bank turned over
+# the floorplan check must fail on a placed database with one bank turned
+# over, and on one with a delay cell 40 um from a macro address pin
 check-floorplan-fault: place
 	SOURCE_DB=$(FLOW_RESULTS)/3_place.odb TARGET_DB=$(FLOW_WORK)/fault_flipped.odb \
 	  openroad -no_splash -exit tests/faults/flip_bank.tcl
 	-CHECK_DB=$(FLOW_WORK)/fault_flipped.odb $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/floorplan_check_fault.txt scripts/check_floorplan.tcl
 	grep -q "^FAIL  bank 5 in the south row" $(FLOW_REPORTS)/floorplan_check_fault.txt
+	SOURCE_DB=$(FLOW_RESULTS)/3_place.odb TARGET_DB=$(FLOW_WORK)/fault_delay_cell.odb \
+	  openroad -no_splash -exit tests/faults/far_delay_cell.tcl
+	-CHECK_DB=$(FLOW_WORK)/fault_delay_cell.odb $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/floorplan_check_delay_fault.txt scripts/check_floorplan.tcl
+	grep -q "^FAIL  .* address and select registers within 10 um .*fault_delay_cell" $(FLOW_REPORTS)/floorplan_check_delay_fault.txt
 
 # the chain check must fail on a placed database with chain 3 opened
 check-scan-fault: place

@@ -206,30 +206,57 @@ proc register_distances {patterns} {
   return [lsort -real -decreasing -index 0 $distances]
 }
 
-proc undriven_pins {patterns} {
+# A macro address or select pin is driven by its register, or by one delay
+# cell that the hold repair put between the register and the pin (Remap
+# engine architecture, Read pipeline: "each group gets its own register and
+# driver within about 10 um"). Returns {register cell}, cell "" for a register
+# on the pin's own net, or "" for any other driver.
+proc pin_driver_chain {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return ""
+  }
+  if {[remap::is_register $driver]} {
+    return [list $driver ""]
+  }
+  set pattern {^sky130_fd_sc_hd__(dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+|buf)_[0-9]+$}
+  if {![regexp $pattern [[$driver getMaster] getName]]} {
+    return ""
+  }
+  # the cell serves macro pins only, and its input comes straight from a register
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![[[$iterm getInst] getMaster] isBlock]} {
+      return ""
+    }
+  }
+  set input [[$driver findITerm A] getNet]
+  if {$input eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$input getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [remap::is_register [$iterm getInst]]} {
+      return [list [$iterm getInst] $driver]
+    }
+  }
+  return ""
+}
+
+# macro pins whose nets match the patterns, as {macro iterm pin_name}
+proc macro_input_pins {patterns} {
   set found {}
   foreach macro [remap::macros] {
     foreach iterm [$macro getITerms] {
       set pin_name [[$iterm getMTerm] getName]
       if {[$iterm getIoType] ne "INPUT"} continue
       foreach pattern $patterns {
-        if {![string match $pattern $pin_name]} continue
-        set net [$iterm getNet]
-        set driver_register 0
-        set constant 0
-        if {$net ne "NULL"} {
-          foreach other [$net getITerms] {
-            if {[$other getIoType] ne "OUTPUT"} continue
-            set driver [$other getInst]
-            if {[remap::is_register $driver]} {
-              set driver_register 1
-            } elseif {[string match sky130_fd_sc_hd__conb* [[$driver getMaster] getName]]} {
-              set constant 1
-            }
-          }
-        }
-        if {!$driver_register && !$constant} {
-          lappend found "[$macro getName]/$pin_name"
+        if {[string match $pattern $pin_name]} {
+          lappend found [list $macro $iterm $pin_name]
+          break
         }
       }
     }
@@ -237,11 +264,63 @@ proc undriven_pins {patterns} {
   return $found
 }
 
+proc undriven_pins {patterns} {
+  set found {}
+  foreach entry [macro_input_pins $patterns] {
+    lassign $entry macro iterm pin_name
+    set net [$iterm getNet]
+    set driven 0
+    if {$net ne "NULL"} {
+      if {[pin_driver_chain $net] ne ""} {
+        set driven 1
+      }
+      foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT" && \
+              [string match sky130_fd_sc_hd__conb* [[[$other getInst] getMaster] getName]]} {
+          set driven 1
+        }
+      }
+    }
+    if {!$driven} {
+      lappend found "[$macro getName]/$pin_name"
+    }
+  }
+  return $found
+}
+
+# pins driven through a delay cell, with the farther of the register and the
+# cell from the pin, as register_distances gives them
+proc delayed_pin_distances {patterns} {
+  set distances {}
+  foreach entry [macro_input_pins $patterns] {
+    lassign $entry macro iterm pin_name
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set chain [pin_driver_chain $net]
+    if {[llength $chain] != 2 || [lindex $chain 1] eq ""} continue
+    lassign $chain register cell
+    set pin [remap::pin_box $macro $pin_name]
+    set input [[$cell findITerm A] getNet]
+    foreach other [$register getITerms] {
+      if {[$other getNet] eq $input} {
+        set register_box [remap::pin_box $register [[$other getMTerm] getName]]
+      }
+    }
+    set register_gap [remap::box_gap $register_box $pin]
+    set cell_gap [remap::box_gap [remap::pin_box $cell X] $pin]
+    lappend distances [list [remap::microns [expr {max($register_gap, $cell_gap)}]] \
+                         "[$register getName] through [$cell getName] to [$macro getName]/$pin_name"]
+  }
+  return $distances
+}
+
 set address_pins {addr* csb* web*}
 set undriven [undriven_pins $address_pins]
 check [expr {![llength $undriven]}] \
-  "every macro address and select pin driven straight from a register or tied [lrange $undriven 0 3]"
-set distances [register_distances $address_pins]
+  "every macro address and select pin driven from a register, straight or through one delay cell, or tied [lrange $undriven 0 3]"
+set delayed [delayed_pin_distances $address_pins]
+puts "note  [llength $delayed] macro address and select pins driven through a delay cell[expr {[llength $delayed] ? ": [join [lrange [lsort -index 1 $delayed] 0 3] {, }]" : ""}]"
+set distances [lsort -real -decreasing -index 0 [concat [register_distances $address_pins] $delayed]]
 set farthest [lindex $distances 0]
 set over {}
 foreach item $distances {

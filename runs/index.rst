@@ -212,3 +212,13 @@ SRAM macros' typical-only timing view and are estimates.
      - 0 markers (both); sign-off: 1,807 met3 pieces under the minimum area (A0)
      - 68,788 placed, 741,990
      - Seventh full pass
+   * - ``a0-12``, ``b0-6`` (``r12``)
+     - ``89cd4f7``
+     - clean clone of ``8313374`` moved to ``89cd4f7`` during A0's placement (routing-stage repair, B0 placement and floorplan check, none read yet) and later to commits with open items and ``runs/signoff.csv`` only, ``make signoff`` at 7 flow threads; both outlines to GDS; a full sign-off of A0 with ``--record`` beside it
+     - +0.097 (A0, sign-off, ``func``, ss); B0 -0.023 on the routing stage's extraction
+     - 
+     - +0.072 (A0, ff)
+     - 0 (A0)
+     - 0 markers (both); sign-off of A0: 0
+     - 68,895 placed, 742,510
+     - Eighth full pass

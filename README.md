@@ -12,10 +12,11 @@ standard cells.
 ![Routed remap, A0 outline, signal wires only](doc/layout_routed.png)
 
 The picture (`make picture`) shows the signal wires of the routed A0
-database of run `a0-11` at commit `b75e99a`: banks in two rows around the
-central channel, the list buffer in the west of the channel, and the output
-FIFO beside the east pins. Nets between the channel and the bank rows pass
-through the gaps between the banks and between the two list buffer macros.
+database of run `a0-12` (run `r12`, commit `89cd4f7`): banks in two rows
+around the central channel, the list buffer in the west of the channel, and
+the output FIFO beside the east pins. Nets between the channel and the bank
+rows pass through the gaps between the banks and between the two list buffer
+macros.
 
 ## Status
 
@@ -28,86 +29,76 @@ extracted wires, fill and GDS, then the project's checks, the hand-off views
 and every sign-off check for each outline, ending with one line of result for
 each.
 
-The latest complete layout is run `r11` (runs, Seventh full pass): `make
-signoff` from a clean clone, moved forward during its first detailed
-routing to commits that change only the routing stage's scripts, the open
-items and documents, so that every file it read is as in commit `b75e99a`.
-It built A0 (`a0-11`) and B0 (`b0-5`) to GDS and ran every project check and
-both sign-off configurations, ending with "remap: 8 passed, 1 failed" (the
-sign-off step) and "remap_b0: 6 passed, 2 failed" (the floorplan check and
-the sign-off step). The figures below come from it unless another run is
-named.
+The latest layout is run `r12` (runs, Eighth full pass): `make signoff`
+from a clean clone of `8313374`, moved forward to `89cd4f7` while A0 was in
+placement (the commit changes the routing stage's repair, B0's placement
+and the floorplan check, none of them read yet), and later to the commits
+that change only the open items and `runs/signoff.csv`. Every file that a
+stage of the flow read is as in `89cd4f7`. It built A0 (`a0-12`) and B0
+(`b0-6`) to GDS. A full sign-off of `a0-12` with `--record` ran beside it.
+The project's steps and the two sign-off runs of `make signoff` had not
+ended when this was written, so their result lines are not given here.
 
-A0 in `a0-11` passes every sign-off check but three, among them setup
-(+0.071 ns), hold (+0.076 ns), transitions (none over 0.5 ns, from 187 pins
-in `a0-9`), antennas, LVS, IR drop and power; the floorplan and chain check,
-the scan shift simulation and the clock report pass on its final database.
-Open in A0:
+A0 in `a0-12`: in the `--record` sign-off every check passed (setup +0.097
+ns at ss_100C_1v60, hold +0.072 ns at ff_n40C_1v95, no pin over the
+transition limit, antennas, LVS, IR drop 0.59%, 159.7 mW, 0 DRC and router
+markers, video clock port skew 0.196 ns) except three: `routing`, `drc` and
+`clocks` failed only because their open rows, written for `a0-11`, had
+nothing left under them. Those rows are now removed. This is not yet a
+SIGNOFF PASS: the verdict of a sign-off run with the current open items is
+what counts, and that run is the last step of `r12`'s `make signoff`.
+The last detailed route after the stage's final extraction (`f0edc4f`)
+left 0 markers, and the video padding brought the port skew from 0.608 to
+0.196 ns.
 
-- `routing` and `drc`: 1,807 met3 pieces under the minimum area and two met1
-  markers. The routing stage ended on an extraction (the new check of
-  transitions after the antenna rounds), and extraction drops the detailed
-  router's patches (run `r10`'s routed database had 5,315, and none after
-  extraction). Commit `f0edc4f` ends the stage with a detailed route; in
-  `r10`, whose stage ended on a detailed route after its extraction, both
-  checks passed. Not yet routed.
-- `clocks`: the video clock's port skew at ss_100C_1v60 is 0.608 ns against
-  0.5 ns. The southern video groups, which have their own buffer since
-  `b3dce92`, reach the reset synchronizer 0.61 ns ahead of the mean of the
-  port registers. Commit `f0edc4f` pads the video taps with delay cells as
-  the core leaf trees are; judged at the tree stage on `a0-11`'s placed
-  database, the synchronizer went from 0.73 to 0.16 ns ahead of the mean of
-  all video registers. Not yet routed.
+B0 in `b0-6` is open. On the routing stage's own extraction:
 
-B0 in `b0-5` has the same two causes (1,432 met3 pieces under the minimum
-area and one met1 notch; port skew 0.615 ns), and besides:
-
-- `electrical`: 5 pins over 0.5 ns at ss_100C_1v60, worst 0.545 ns at bank
-  1's `addr1[7]`, on nets from macro pin registers that the post-route
-  repair sizes but does not buffer;
+- setup -0.023 ns at an output FIFO clock gate's enable, behind a string of
+  15 `buf_1` and `buf_2` wire buffers from the output packer. The post-route
+  setup repair runs before the hold repair and the rerouting, which took
+  setup from +0.126 to -0.022 ns;
+- the inputs of three buffers of the core tree's third level at 0.595 ns,
+  and 10 pins at 0.500 to 0.505 ns on two nets that two transition rounds
+  left over the limit;
 - the floorplan check on the final database: the hold repair put a delay
-  cell between the register and the pin at two macro pins
-  (`u_list_buffer.u_sram_low/addr1[3]` and bank 1's `addr0[0]`), which the
-  check does not allow.
+  cell at two macro pins, one of them 24.0 um from the pin against 10 um.
 
-B0 passes setup (+0.097 ns), hold (+0.051 ns), IR drop (0.53%) and power
-(160.0 mW) at sign-off; its `record` check fails because `runs/signoff.csv`
-has no B0 row yet (no B0 sign-off has run with `--record`). B0's pins match
-A0's and the committed pin file, its scan shift simulation
-and clock report pass, and its hand-off views build. Since none of the items
-above has had its fix routed, neither outline is signed off and release 1.0
-is not made.
+B0's pins match A0's, its last detailed route left 0 markers, and its scan
+taps now stay at their registers (r11: 28 more than 20 um away). The bug
+behind B0's transitions in `b0-5`, which skipped every net and driver named
+with a bus bit in the post-route transition repair, is fixed in `89cd4f7`.
+Release 1.0 is not made.
 
 A weakness, not a target miss: the clock gates' own clock inputs see up to
-0.289 ns at tt_025C_1v80 (B0 0.325 ns), inside the 0.5 ns limit of every pin
-but above the 150 ps that the registers meet.
+0.289 ns at tt_025C_1v80 (B0 0.325 ns) in `r11`, inside the 0.5 ns limit of
+every pin but above the 150 ps that the registers meet.
 
 Open items are listed in `tb/pending`. `runs/signoff.csv` holds the figures
-of `a0-11` (the full sign-off with `--record` that ran beside `r11`). The
+of `a0-12` (the full sign-off with `--record` that ran beside `r12`). The
 design has one level, so flat timing across a hierarchy does not apply.
 
 | Target (specification) | Limit | Measured (A0 unless B0 is named) | Run, commit |
 |---|---|---|---|
-| Block time, sustained workload | at most 528 core clocks | 513 clocks, passes (sign-off `bench`) | `a0-11`, `b75e99a` |
-| Setup and hold slack, both modes, all corners | not negative | setup +0.071 ns (ss_100C_1v60), hold +0.076 ns (ff_n40C_1v95); B0 passes too (sign-off `slack`, 45 of 45 items each) | `a0-11` and `b0-5`, `b75e99a` |
+| Block time, sustained workload | at most 528 core clocks | 513 clocks, passes (sign-off `bench`) | `a0-12`, `89cd4f7` |
+| Setup and hold slack, both modes, all corners | not negative | setup +0.097 ns (ss_100C_1v60), hold +0.072 ns (ff_n40C_1v95), sign-off `slack` 45 of 45 items; B0 setup -0.023 ns on the routing stage's extraction (open, sign-off not read) | `a0-12` and `b0-6`, `89cd4f7` |
 | Core clock insertion delay | at most 3.5 ns | 3.180 ns at ss_100C_1v60 with the 5% late derate, 1.819 at tt, 1.222 at ff; B0 3.129, 1.801, 1.213 | `make clock-report`, `a0-11` and `b0-5`, `b75e99a` |
 | Core clock skew | at most 0.7 ns | 0.525 ns at ss_100C_1v60, 0.300 at tt, 0.191 at ff; B0 0.544, 0.329, 0.209 | `make clock-report`, `a0-11` and `b0-5`, `b75e99a` |
 | Register clock pin slew at tt_025C_1v80 | at most 150 ps | 118 ps (B0 125 ps) | `make clock-report`, `a0-11` and `b0-5`, `b75e99a` |
-| Port skew of each clock (sign-off `clocks`) | at most 0.5 ns in `func` | core clock passes; video clock 0.608 ns at ss_100C_1v60 (B0 0.615), open | sign-off `clocks`, `a0-11` and `b0-5`, `b75e99a` |
-| Transitions at ss_100C_1v60 | at most 0.5 ns | passes, no pin over; B0 0.545 ns, 5 pins over (open) | sign-off `electrical`, `a0-11` and `b0-5`, `b75e99a` |
-| Static IR drop per rail | 3% | 0.59% on VDD | sign-off `ir`, `a0-11`, `b75e99a` |
-| Die area (A0 outline goal) | at most 7,310,000 um2 | 7,309,930 um2 (3,812.02 x 1,917.60 um) | sign-off `goals`, `a0-11`, `b75e99a` |
-| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis | sign-off `size`, `a0-11`, `b75e99a` |
+| Port skew of each clock (sign-off `clocks`) | at most 0.5 ns in `func` | passes, video clock 0.196 ns at ss_100C_1v60 (0.608 in `a0-11`); B0 not read yet | sign-off `clocks`, `a0-12`, `89cd4f7` |
+| Transitions at ss_100C_1v60 | at most 0.5 ns | passes, no pin over; B0 0.595 ns at three inputs of the core tree's third level and 10 pins up to 0.505 ns on the routing stage's extraction (open) | sign-off `electrical`, `a0-12`; flow log, `b0-6`; `89cd4f7` |
+| Static IR drop per rail | 3% | 0.59% on VDD | sign-off `ir`, `a0-12`, `89cd4f7` |
+| Die area (A0 outline goal) | at most 7,310,000 um2 | 7,309,930 um2 (3,812.02 x 1,917.60 um) | sign-off `goals`, `a0-12`, `89cd4f7` |
+| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis | sign-off `size`, `a0-12`, `89cd4f7` |
 | Utilization at floorplan | 43% | 42.92% | RTL freeze, `place-3`, `5fb443b` |
 | B0 outline | 48.0% utilization, whole sites | core width 3,390.66 um (7,371 sites), die 3,410.90 x 1,917.60 um; pins as A0's and as the committed pin file | B0 floorplan check, `make handoff-b0`, `b0-5`, `b75e99a` |
 | Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes on both outlines | `make scan-shift-final`, `b0-scan-shift-final`, `a0-11` and `b0-5`, `b75e99a` |
-| Address and select registers at their macro pins | within 10 um, driven straight | 8.6 um (both outlines); B0 has a hold delay cell at two pins (open) | `make check-final`, `b0-check-final`, `a0-11` and `b0-5`, `b75e99a` |
-| Coverage | 90% of lines and branches | 99.0% and 98.4%, passes | sign-off `coverage`, `a0-11`, `b75e99a` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100%, passes | sign-off `mutants`, `a0-11`, `b75e99a` |
-| Routing | clean | 1,807 met3 pieces under the minimum area (B0 1,432 and one met1 notch), open | sign-off `routing`, `a0-11` and `b0-5`, `b75e99a` |
-| Antennas | clean | passes (both outlines) | sign-off `antenna`, `a0-11` and `b0-5`, `b75e99a` |
-| LVS | clean | passes, 11 of 11 items | sign-off `lvs`, `a0-11`, `b75e99a` |
-| DRC | clean | 1,807 met3 minimum-area and 2 met1 markers (m3.6, m1.1, m1.2), open; passed in `a0-10` | sign-off `drc`, `a0-11`, `b75e99a` |
+| Address and select registers at their macro pins | register and driver within 10 um | 8.6 um, no delay cell (A0); B0 has a hold delay cell at two pins, one 24.0 um away (open) | `scripts/check_floorplan.tcl` on the final databases, `a0-12` and `b0-6`, `89cd4f7` |
+| Coverage | 90% of lines and branches | 99.0% and 98.4%, passes | sign-off `coverage`, `a0-12`, `89cd4f7` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100%, passes | sign-off `mutants`, `a0-12`, `89cd4f7` |
+| Routing | clean | passes, 0 router markers; B0's last detailed route left 0 markers (sign-off not read) | sign-off `routing`, `a0-12`; flow log, `b0-6`; `89cd4f7` |
+| Antennas | clean | passes | sign-off `antenna`, `a0-12`, `89cd4f7` |
+| LVS | clean | passes, 11 of 11 items | sign-off `lvs`, `a0-12`, `89cd4f7` |
+| DRC | clean | passes, 0 markers (1,807 in `a0-11`) | sign-off `drc`, `a0-12`, `89cd4f7` |
 
 Timing and the clock figures rest on the SRAM macros' typical-only timing
 view (with 10% derates) and are estimates. The clock report judges the

@@ -255,6 +255,7 @@ proc eco_route_changes {masters before orients places} {
     }
     incr added
   }
+  puts "eco: [eco_place_macro_pin_delay_cells $masters] new cells at macro address and select pins set at their registers"
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   foreach inst [[remap::block] getInsts] {
@@ -285,6 +286,69 @@ proc eco_route_changes {masters before orients places} {
   return [list $added $rerouted]
 }
 
+# Setup on the extracted wires, to 0.1 ns, by sizing only: the estimates
+# before routing read the long enable nets of the cloned clock gates about
+# 0.2 ns short. A resized driver keeps its net's extracted parasitics, while
+# a new buffer's nets would have none, and the resizer then sizes by wire
+# load models (EST-0027): a transition repair here (repair_design) put
+# clkbuf_1 buffers on nets of 350 um and more, 3 ns at ss_100C_1v60 once
+# routed (runs, Fifth full pass). The nets from the macro pin registers are
+# held.
+proc eco_repair_setup {} {
+  remap::hold_macro_pin_nets 1
+  if {[catch {repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning} message]} {
+    puts "eco: setup repair stopped with an error: $message"
+  }
+}
+
+# A delay cell that the hold repair puts between a macro address or select
+# pin and its register starts at the register's place, so that legalization
+# sets it beside the register, and both stay within reach of the pin (Remap
+# engine architecture, Read pipeline: "each group gets its own register and
+# driver within about 10 um"). The resizer places such a cell by its own
+# estimate: in B0 of run r12 one stood 24.0 um from its pin. Only cells that
+# are new since the masters were taken are moved. Returns their number.
+proc eco_place_macro_pin_delay_cells {masters} {
+  set count 0
+  foreach macro [remap::macros] {
+    foreach iterm [$macro getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {![regexp {^(addr|csb|web)} $pin_name]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      # new cells back from the pin to the first cell that is not new
+      set cells {}
+      set register ""
+      while {$net ne "NULL" && [llength $cells] < 4} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other getIoType] eq "OUTPUT"} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq ""} break
+        if {[dict exists $masters [$driver getName]]} {
+          if {[remap::is_register $driver]} {
+            set register $driver
+          }
+          break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} break
+        lappend cells $driver
+        set net [$input getNet]
+      }
+      if {$register eq "" || $cells eq {}} continue
+      foreach cell $cells {
+        $cell setLocation {*}[$register getLocation]
+        $cell setPlacementStatus PLACED
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Transitions, then hold. Hold is repaired to a 0.05 ns margin with the
 # nets from the macro pin registers held, and then to 0.02 ns with them
 # free, so that a delay cell stands between a macro pin register and its pin
@@ -313,6 +377,7 @@ proc eco_transition_round {} {
   set orients [remap::macro_pin_register_orients]
   set places [remap::macro_pin_register_places]
   global_route -start_incremental
+  eco_repair_setup
   eco_repair_transitions_and_hold
   return [eco_route_changes $masters $before $orients $places]
 }
@@ -335,17 +400,7 @@ set places [remap::macro_pin_register_places]
 global_route -start_incremental
 puts "eco clock balance: [balance_leaf_trees 0.30]"
 puts "eco clock balance, video clock: [balance_leaf_trees 0.30 video_clk]"
-remap::hold_macro_pin_nets 1
-# Setup on the extracted wires, to 0.1 ns, by sizing only: the estimates
-# before routing read the long enable nets of the cloned clock gates about
-# 0.2 ns short. A resized driver keeps its net's extracted parasitics, while
-# a new buffer's nets would have none, and the resizer then sizes by wire
-# load models (EST-0027): a transition repair here (repair_design) put
-# clkbuf_1 buffers on nets of 350 um and more, 3 ns at ss_100C_1v60 once
-# routed (runs, Fifth full pass).
-if {[catch {repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning} message]} {
-  puts "eco: setup repair stopped with an error: $message"
-}
+eco_repair_setup
 eco_report "setup repaired"
 eco_repair_transitions_and_hold
 lassign [eco_route_changes $masters $before $orients $places] added rerouted
@@ -355,7 +410,10 @@ eco_report "repaired"
 # A second round judges the first round's repeaters on their extracted
 # wires: in B0 of run r10 the first round left 53 pins over the limit, from
 # 190. Clock pins over the limit are left to the tree and call no round.
-if {[dict size [eco_slew_violations 1]] > 0} {
+# Setup under zero calls one too, since each round starts with the sizing
+# repair of setup: in B0 of run r12 the hold repair and the rerouting of the
+# first round took setup from +0.126 to -0.022 ns, and no round followed.
+if {[dict size [eco_slew_violations 1]] > 0 || [sta::worst_slack -max] < 0.0} {
   lassign [eco_transition_round] added rerouted
   puts "eco: second round, $added cells added or resized, $rerouted nets routed again"
   eco_report "repaired again"

@@ -13,20 +13,22 @@
 # antennas that the new wires break (diodes, then buffers at gates, then
 # diodes). A repeater halves the wire behind each gate, which also lowers
 # its antenna ratio. At most two rounds; what is left is reported here and
-# judged by sign-off.
+# judged by sign-off. Setup under zero calls a round too, which starts with
+# the sizing repair of setup (eco.tcl): in B0 of run r12 the rounds ended at
+# -0.023 ns, since none of them repaired setup.
 proc transition_rounds {limit} {
   for {set round 1} {$round <= $limit} {incr round} {
     eco_extract
     set nets [eco_slew_violations 1]
     eco_report "after the antenna rounds ($round)"
-    if {[dict size $nets] == 0} {
+    if {[dict size $nets] == 0 && [sta::worst_slack -max] >= 0.0} {
       return [expr {$round - 1}]
     }
     if {[route_markers] != 0} {
       puts "transitions: [dict size $nets] nets over the limit are left, since the last detailed route left markers"
       return [expr {$round - 1}]
     }
-    puts "transitions: round $round on [dict size $nets] nets: [lrange [dict keys $nets] 0 9]"
+    puts [format "transitions: round %d on %d nets and setup %.3f ns: %s" $round [dict size $nets] [sta::worst_slack -max] [lrange [dict keys $nets] 0 9]]
     lassign [eco_transition_round] added rerouted
     puts "transitions: round $round, $added cells added or resized, $rerouted nets routed again"
     eco_report "transitions round $round"

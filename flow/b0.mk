@@ -40,7 +40,7 @@ $(B0_RESULTS)/3_place.odb: $(B0_RESULTS)/2_floorplan.odb flow/macro_registers.tc
 $(B0_RESULTS)/4_cts.odb: $(B0_RESULTS)/3_place.odb flow/clock_tree.tcl flow/post_cts.tcl flow/clock_balance.tcl
 	$(B0_MAKE) do-cts
 
-$(B0_RESULTS)/5_route.odb: $(B0_RESULTS)/4_cts.odb flow/global_route.tcl flow/antennas.tcl flow/decap.tcl \
+$(B0_RESULTS)/5_route.odb: $(B0_RESULTS)/4_cts.odb flow/global_route.tcl flow/antennas.tcl flow/decap.tcl flow/tree_guides.tcl \
                            flow/antennas_route.tcl flow/transitions_route.tcl flow/eco.tcl flow/clock_balance.tcl
 	$(B0_MAKE) do-route
 

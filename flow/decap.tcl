@@ -12,3 +12,6 @@ insert_decap -target_cap 1000 -net VDD -cells {
 }
 check_placement
 global_connect
+
+# the clock tree's trunk and level nets back on met3 and met4
+source [file join [file dirname [info script]] tree_guides.tcl]

@@ -230,6 +230,18 @@ same wire has 848 ohm, a 55 ps Elmore delay and a far-end transition about
 (``set_routing_layers -clock``). The trunk (1,216 um) thus takes two stages,
 level 2 (948 um) one, and the other levels one.
 
+The global router treats that layer range as a preference and not as a bar.
+In B0 of run r12 it guided one level-2 net over 856 um of met1, although met3
+on the same gcell rows was at 20 to 50% of its capacity, and the three
+level-3 inputs on that net read 0.595 ns at ss_100C_1v60, while the other
+level-2 nets, on met3, read 0.24 to 0.37 ns. Before detailed routing,
+``flow/tree_guides.tcl`` therefore gives each trunk and level net whose guides
+run a met1 or met2 wire over 69 um new guides: a met3 run three gcells wide
+along the driver's row, a met4 run three gcells wide along each pin's column
+to that row, and the via stack at each pin. Spreading a quadrant's wires over
+their own gcell rows in the band was tried first and left the same net on
+met1.
+
 A level-3 wire drives at most 0.19 pF of arm inputs, and a level-2 wire at
 most three level-3 drivers, so a node with many loads gets parallel wires
 from the level above, each with its share of the arms. The arms are buffers,

@@ -163,15 +163,72 @@ constraints, the stage's last SPEF at ss_100C_1v60) give:
 - B0's scan taps stayed at their registers, and its last detailed route left
   0 markers.
 
-The project's steps of both outlines started at 22:25, followed by the
-make's own sign-off run of each outline. Their result lines were not in
-when this record was written.
+The project's steps of both outlines started at 22:25. The session that ran
+the make ended during A0's scan shift simulation and B0's pin comparison,
+and every process ended with it. ``make signoff FLOW_CORES=6`` was then run
+again in the same clone, unchanged, with an empty home (170 minutes). Make
+found every stage up to date and rebuilt nothing. It ran both step lists
+from their start, each step again, and ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS remap: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   remap: 9 passed, 0 failed
+   remap_b0: 6 passed, 2 failed
+
+``lock`` is not applicable in the clone, since the locked limits are copied
+into ``signoff/`` and the clone has no source to compare them with; the
+main checkout's copy equals the lock. A0's sign-off figures equal those of
+the ``--record`` run: setup +0.097 ns, hold +0.072 ns, 159.7 mW. A0's
+project steps all passed: the floorplan and chain check on the routed
+database, the scan shift simulation on the final netlist (9,255 flops in 9
+chains), the four-state bench, the clock report at three corners and its
+fault run, the hand-off views with their two fault runs. The clock report of
+``a0-12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (late derate)
+     - Skew
+     - Register clock pin slew
+     - Clock gate clock pin slew
+   * - ss_100C_1v60
+     - 3.223 ns
+     - 0.565 ns
+     - 0.214 ns
+     - 0.388 ns
+   * - tt_025C_1v80
+     - 1.838 ns
+     - 0.304 ns
+     - 0.123 ns (limit 0.150)
+     - 0.249 ns
+   * - ff_n40C_1v95
+     - 1.231 ns
+     - 0.192 ns
+     - 0.082 ns
+     - 0.176 ns
+
+B0's failed steps are ``b0-check-final`` (the delay cell 24.0 um from its
+pin, as above) and ``b0-signoff-all``. The kernel's out-of-memory killer
+ended B0's sign-off run after 49 minutes: two B0 routing runs of the next
+pass and A0's sign-off ran beside it on the 47 GB machine. Of the checks it
+had finished, ``electrical`` and ``slack`` were open on their listed rows
+(13 pins over 0.5 ns with the three tree inputs at 0.595 ns, and setup
+-0.023 ns, both as the flow had them), and design, frozen, size, bench,
+coverage, structure, grid, crossings, gatesim, equivalence, antenna,
+parasitics, macros, corners, mutants, power and placement passed; routing,
+LVS and DRC had not ended. B0's clock report of ``b0-6``: insertion 3.136
+ns at ss_100C_1v60, skew 0.496 ns, register clock pin slew 0.124 ns at
+tt_025C_1v80; its scan shift, pin comparison with its fault run, outline
+fault run and hand-off views passed.
 
 Next
 ----
 
-- Read ``r12``'s result lines. If A0's sign-off step passes with the
-  current open items, ``a0-12`` is A0's signed-off layout.
+- ``a0-12`` is A0's signed-off layout. The items below are taken up in the
+  next pass (Ninth pass).
 - B0 setup: a sizing-only setup repair after the post-route rerouting, and
   stronger repeaters on the output FIFO's gate enables, whose wire buffers
   the placer's repair strings in ``buf_1``.

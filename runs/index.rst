@@ -214,8 +214,8 @@ SRAM macros' typical-only timing view and are estimates.
      - Seventh full pass
    * - ``a0-12``, ``b0-6`` (``r12``)
      - ``89cd4f7``
-     - clean clone of ``8313374`` moved to ``89cd4f7`` during A0's placement (routing-stage repair, B0 placement and floorplan check, none read yet) and later to commits with open items and ``runs/signoff.csv`` only, ``make signoff`` at 7 flow threads; both outlines to GDS; a full sign-off of A0 with ``--record`` beside it
-     - +0.097 (A0, sign-off, ``func``, ss); B0 -0.023 on the routing stage's extraction
+     - clean clone of ``8313374`` moved to ``89cd4f7`` during A0's placement (routing-stage repair, B0 placement and floorplan check, none read yet) and later to commits with open items and ``runs/signoff.csv`` only, ``make signoff`` at 7 flow threads; both outlines to GDS; a full sign-off of A0 with ``--record`` beside it; the session ended during the project steps, and ``make signoff`` at 6 flow threads in the same clone rebuilt nothing and ran every step: ``SIGNOFF PASS remap``, ``remap: 9 passed, 0 failed``, ``remap_b0: 6 passed, 2 failed``
+     - +0.097 (A0, sign-off, ``func``, ss); B0 -0.023 (sign-off ``slack``, open)
      - 
      - +0.072 (A0, ff)
      - 0 (A0)

@@ -20,78 +20,66 @@ macros.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `05af42b`
-(runs, RTL freeze). `make signoff` builds both outlines from a clean
-checkout: A0 to placement, then A0 and B0 (the narrower outline, from A0's
-placed netlist) side by side through scan chains, the buffered H-tree of the
-core clock, routing, a post-route clock balance with setup and hold repair on
-extracted wires, fill and GDS, then the project's checks, the hand-off views
-and every sign-off check for each outline, ending with one line of result for
-each.
+**A0 is signed off; B0 is not, so the design as a whole is not signed off
+and release 1.0 is not made.** The RTL is frozen at commit `05af42b` (runs,
+RTL freeze). `make signoff` builds both outlines from a clean checkout: A0 to
+placement, then A0 and B0 (the narrower outline, from A0's placed netlist)
+side by side through scan chains, the buffered H-tree of the core clock,
+routing, a post-route clock balance with setup and hold repair on extracted
+wires, fill and GDS, then the project's checks, the hand-off views and every
+sign-off check for each outline, ending with one line of result for each.
 
-The latest layout is run `r12` (runs, Eighth full pass): `make signoff`
-from a clean clone of `8313374`, moved forward to `89cd4f7` while A0 was in
-placement (the commit changes the routing stage's repair, B0's placement
-and the floorplan check, none of them read yet), and later to the commits
-that change only the open items and `runs/signoff.csv`. Every file that a
-stage of the flow read is as in `89cd4f7`. It built A0 (`a0-12`) and B0
-(`b0-6`) to GDS. A full sign-off of `a0-12` with `--record` ran beside it.
-The project's steps and the two sign-off runs of `make signoff` had not
-ended when this was written, so their result lines are not given here.
-
-A0 in `a0-12`: in the `--record` sign-off every check passed (setup +0.097
+A0 (`a0-12`, run `r12`, flow files as in commit `89cd4f7`; runs, Eighth
+full pass): `make signoff` from a clean clone ended with `SIGNOFF PASS
+remap: 29 passed` and `remap: 9 passed, 0 failed`. The session that started
+the make ended during its project steps; `make signoff` was run again in the
+same clone, rebuilt nothing, and ran every step from the start. Setup +0.097
 ns at ss_100C_1v60, hold +0.072 ns at ff_n40C_1v95, no pin over the
-transition limit, antennas, LVS, IR drop 0.59%, 159.7 mW, 0 DRC and router
-markers, video clock port skew 0.196 ns) except three: `routing`, `drc` and
-`clocks` failed only because their open rows, written for `a0-11`, had
-nothing left under them. Those rows are now removed. This is not yet a
-SIGNOFF PASS: the verdict of a sign-off run with the current open items is
-what counts, and that run is the last step of `r12`'s `make signoff`.
-The last detailed route after the stage's final extraction (`f0edc4f`)
-left 0 markers, and the video padding brought the port skew from 0.608 to
-0.196 ns.
+transition limit, 0 DRC and router markers, LVS and antennas clean, IR drop
+0.59%, 159.7 mW. The floorplan and chain check on the routed database, the
+scan shift simulation on the final netlist, the four-state bench and the
+clock report at three corners pass on the same build. `runs/signoff.csv`
+holds `a0-12`'s figures, from a `--record` sign-off of the same database.
 
-B0 in `b0-6` is open. On the routing stage's own extraction:
+B0 (`b0-6`, same run) is open, on the make's own result line `remap_b0: 6
+passed, 2 failed`:
 
-- setup -0.023 ns at an output FIFO clock gate's enable, behind a string of
-  15 `buf_1` and `buf_2` wire buffers from the output packer. The post-route
-  setup repair runs before the hold repair and the rerouting, which took
-  setup from +0.126 to -0.022 ns;
-- the inputs of three buffers of the core tree's third level at 0.595 ns,
-  and 10 pins at 0.500 to 0.505 ns on two nets that two transition rounds
-  left over the limit;
-- the floorplan check on the final database: the hold repair put a delay
-  cell at two macro pins, one of them 24.0 um from the pin against 10 um.
+- the floorplan check on the routed database: the hold repair put a delay
+  cell 24.0 um from its list buffer pin, against 10 um;
+- its sign-off run was ended by the kernel's out-of-memory killer (other runs
+  shared the machine); of the checks it finished, `electrical` (13 pins over
+  0.5 ns, the worst three at 0.595 ns on inputs of the core tree's third
+  level, behind a level-two wire that the global router put on met1) and
+  `slack` (setup -0.023 ns at an output FIFO clock gate's enable) were open,
+  and the others passed.
 
-B0's pins match A0's, its last detailed route left 0 markers, and its scan
-taps now stay at their registers (r11: 28 more than 20 um away). The bug
-behind B0's transitions in `b0-5`, which skipped every net and driver named
-with a bus bit in the post-route transition repair, is fixed in `89cd4f7`.
-Release 1.0 is not made.
+The fixes for all three are committed: a sizing-only setup repair in every
+post-route round, new delay cells at macro pins placed at their registers,
+and met3/met4 guides for the clock tree's trunk and level nets (runs, Ninth
+pass). A B0 layout with them is in progress from `b0-6`'s global routing.
 
 A weakness, not a target miss: the clock gates' own clock inputs see up to
-0.289 ns at tt_025C_1v80 (B0 0.325 ns) in `r11`, inside the 0.5 ns limit of
+0.249 ns at tt_025C_1v80 (B0 0.247 ns) in `r12`, inside the 0.5 ns limit of
 every pin but above the 150 ps that the registers meet.
 
-Open items are listed in `tb/pending`. `runs/signoff.csv` holds the figures
-of `a0-12` (the full sign-off with `--record` that ran beside `r12`). The
-design has one level, so flat timing across a hierarchy does not apply.
+Open items are listed in `tb/pending`. The design has one level, so flat
+timing across a hierarchy does not apply.
 
 | Target (specification) | Limit | Measured (A0 unless B0 is named) | Run, commit |
 |---|---|---|---|
 | Block time, sustained workload | at most 528 core clocks | 513 clocks, passes (sign-off `bench`) | `a0-12`, `89cd4f7` |
 | Setup and hold slack, both modes, all corners | not negative | setup +0.097 ns (ss_100C_1v60), hold +0.072 ns (ff_n40C_1v95), sign-off `slack` 45 of 45 items; B0 setup -0.023 ns on the routing stage's extraction (open, sign-off not read) | `a0-12` and `b0-6`, `89cd4f7` |
-| Core clock insertion delay | at most 3.5 ns | 3.180 ns at ss_100C_1v60 with the 5% late derate, 1.819 at tt, 1.222 at ff; B0 3.129, 1.801, 1.213 | `make clock-report`, `a0-11` and `b0-5`, `b75e99a` |
-| Core clock skew | at most 0.7 ns | 0.525 ns at ss_100C_1v60, 0.300 at tt, 0.191 at ff; B0 0.544, 0.329, 0.209 | `make clock-report`, `a0-11` and `b0-5`, `b75e99a` |
-| Register clock pin slew at tt_025C_1v80 | at most 150 ps | 118 ps (B0 125 ps) | `make clock-report`, `a0-11` and `b0-5`, `b75e99a` |
+| Core clock insertion delay | at most 3.5 ns | 3.223 ns at ss_100C_1v60 with the 5% late derate, 1.838 at tt, 1.231 at ff; B0 3.136, 1.818, 1.236 | `make clock-report`, `a0-12` and `b0-6`, `89cd4f7` |
+| Core clock skew | at most 0.7 ns | 0.565 ns at ss_100C_1v60, 0.304 at tt, 0.192 at ff; B0 0.496, 0.313, 0.214 | `make clock-report`, `a0-12` and `b0-6`, `89cd4f7` |
+| Register clock pin slew at tt_025C_1v80 | at most 150 ps | 123 ps (B0 124 ps) | `make clock-report`, `a0-12` and `b0-6`, `89cd4f7` |
 | Port skew of each clock (sign-off `clocks`) | at most 0.5 ns in `func` | passes, video clock 0.196 ns at ss_100C_1v60 (0.608 in `a0-11`); B0 not read yet | sign-off `clocks`, `a0-12`, `89cd4f7` |
 | Transitions at ss_100C_1v60 | at most 0.5 ns | passes, no pin over; B0 0.595 ns at three inputs of the core tree's third level and 10 pins up to 0.505 ns on the routing stage's extraction (open) | sign-off `electrical`, `a0-12`; flow log, `b0-6`; `89cd4f7` |
 | Static IR drop per rail | 3% | 0.59% on VDD | sign-off `ir`, `a0-12`, `89cd4f7` |
 | Die area (A0 outline goal) | at most 7,310,000 um2 | 7,309,930 um2 (3,812.02 x 1,917.60 um) | sign-off `goals`, `a0-12`, `89cd4f7` |
 | Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis | sign-off `size`, `a0-12`, `89cd4f7` |
 | Utilization at floorplan | 43% | 42.92% | RTL freeze, `place-3`, `5fb443b` |
-| B0 outline | 48.0% utilization, whole sites | core width 3,390.66 um (7,371 sites), die 3,410.90 x 1,917.60 um; pins as A0's and as the committed pin file | B0 floorplan check, `make handoff-b0`, `b0-5`, `b75e99a` |
-| Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes on both outlines | `make scan-shift-final`, `b0-scan-shift-final`, `a0-11` and `b0-5`, `b75e99a` |
+| B0 outline | 48.0% utilization, whole sites | core width 3,390.66 um (7,371 sites), die 3,410.90 x 1,917.60 um; pins as A0's and as the committed pin file | B0 floorplan check, `make handoff-b0`, `b0-6`, `89cd4f7` |
+| Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes on both outlines | `make scan-shift-final`, `b0-scan-shift-final`, `a0-12` and `b0-6`, `89cd4f7` |
 | Address and select registers at their macro pins | register and driver within 10 um | 8.6 um, no delay cell (A0); B0 has a hold delay cell at two pins, one 24.0 um away (open) | `scripts/check_floorplan.tcl` on the final databases, `a0-12` and `b0-6`, `89cd4f7` |
 | Coverage | 90% of lines and branches | 99.0% and 98.4%, passes | sign-off `coverage`, `a0-12`, `89cd4f7` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100%, passes | sign-off `mutants`, `a0-12`, `89cd4f7` |

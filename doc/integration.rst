@@ -110,8 +110,8 @@ in A0), and met5 is not obstructed between those pins and the die edge.
 The static IR drop is shared between the levels of the chip, because the drops
 add. The block's own share is 3% of the supply on each rail, measured from the
 strap ends with 4 mW in each SRAM macro. With every strap fed at both ends,
-run ``a0-11`` gave 0.59% (10.6 mV) at 159.4 mW for A0, and run ``b0-5`` 0.53%
-(9.5 mV) at 160.0 mW for B0 (runs, Seventh full pass). The drop of the chip's grid up to the strap ends comes on
+run ``a0-12`` gave 0.59% at 159.7 mW for A0 (runs, Eighth full pass), and
+run ``b0-7`` 0.52% (9.3 mV) at 158.2 mW for B0 (runs, Ninth pass). The drop of the chip's grid up to the strap ends comes on
 top and is the chip's to budget. A strap fed at one end only is not covered by
 these figures.
 
@@ -131,32 +131,34 @@ block's west pins. The AXI budgets of 4.8 ns hold only if the core clock
 reaches the block's registers within 3.5 ns of its ``core_clk`` pin at
 ss_100C_1v60, with at most 0.7 ns between the earliest and the latest
 register, so that the chip's tree can match the switch's port registers to
-them. The clock reports of runs ``a0-11`` and ``b0-5`` (runs, Seventh full
-pass, commit ``b75e99a``) read each outline's routed database with the
-hand-off SPEF of each corner and a ``buf_2`` driving the clock pin.
+them. The clock reports of runs ``a0-12`` (runs, Eighth full pass, flow
+files of commit ``89cd4f7``) and ``b0-7`` (runs, Ninth pass, commit
+``c7f7b8a``) read each outline's routed database with the hand-off SPEF of
+each corner and a ``buf_2`` driving the clock pin.
 
 ===============  ========================  ============  ==========  ========================  ============  ==========
 Corner           A0 latest (no derate)     A0 earliest   A0 skew     B0 latest (no derate)     B0 earliest   B0 skew
 ===============  ========================  ============  ==========  ========================  ============  ==========
-ss_100C_1v60     3.180 ns (3.028 ns)       2.655 ns      0.525 ns    3.129 ns (2.980 ns)       2.585 ns      0.544 ns
-tt_025C_1v80     1.819 ns (1.732 ns)       1.519 ns      0.300 ns    1.801 ns (1.716 ns)       1.472 ns      0.329 ns
-ff_n40C_1v95     1.222 ns (1.164 ns)       1.032 ns      0.191 ns    1.213 ns (1.155 ns)       1.004 ns      0.209 ns
+ss_100C_1v60     3.223 ns (3.069 ns)       2.658 ns      0.565 ns    3.015 ns (2.872 ns)       2.497 ns      0.518 ns
+tt_025C_1v80     1.838 ns (1.751 ns)       1.534 ns      0.304 ns    1.714 ns (1.632 ns)       1.415 ns      0.298 ns
+ff_n40C_1v95     1.231 ns (1.173 ns)       1.039 ns      0.192 ns    1.150 ns (1.095 ns)       0.965 ns      0.185 ns
 ===============  ========================  ============  ==========  ========================  ============  ==========
 
 Latest and earliest include the constraints' 5% late derate, and the latest
 is also given without it. In these runs the register clock pins saw at most
-0.118 ns (A0) and 0.125 ns (B0) at tt_025C_1v80, and the clock gates' inputs
-at most 0.289 and 0.325 ns. In both runs the video clock's reset
-synchronizer is clocked about 0.6 ns ahead of the other video port registers
-at ss_100C_1v60, which sign-off's port skew check does not accept; the
-layout that mends it has not been routed (see the README's status).
+0.123 ns (A0) and 0.125 ns (B0) at tt_025C_1v80, and the clock gates' inputs
+at most 0.249 and 0.254 ns. Sign-off's port skew check passes on both: the
+video port registers within 0.196 ns (A0) and 0.149 ns (B0) at
+ss_100C_1v60.
 
 The timing models carry the block's own insertion delays as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. In them
 the clock pin is driven ideally, no derate applies and the parasitics are those
 of the hand-off views, so their figures are lower than the clock report's.
-From the hand-off views of the same runs, the core clock's rising edge
-reaches the registers between these times:
+From the hand-off views of the earlier runs ``a0-11`` and ``b0-5`` (runs,
+Seventh full pass; the views of ``a0-12`` and ``b0-7`` were built and
+checked but these figures were not read from them again), the core clock's
+rising edge reaches the registers between these times:
 
 ===============  ======================  ======================
 Corner           A0                      B0

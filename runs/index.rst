@@ -222,3 +222,13 @@ SRAM macros' typical-only timing view and are estimates.
      - 0 markers (both); sign-off of A0: 0
      - 68,895 placed, 742,510
      - Eighth full pass
+   * - ``b0-7``
+     - ``c7f7b8a``
+     - B0 from ``b0-6``'s global routing database (same placement and tree) in a work folder of its own at 12 flow threads: routing stage with the tree's level nets guided on met3 and met4 and setup repair in every post-route round, fill and GDS; the project's B0 steps and ``signoff run signoff/remap_b0.toml --record`` in a clone of ``e742325`` on that folder: ``SIGNOFF PASS remap_b0``
+     - +0.093 (sign-off, ``func``, ss)
+     - 
+     - +0.054 (ff)
+     - 0
+     - 0 markers; sign-off: 0
+     - cell area 734,613 (sign-off)
+     - Ninth pass

@@ -13,3 +13,17 @@ remap,setup_slack_ns,0.096956
 remap,synth_cells,49531
 remap,timed_endpoints,55202
 remap,wire_length_um,3.37511e+06
+remap_b0,bench_block_cycles,513
+remap_b0,cell_area_um2,734613
+remap_b0,core_area_um2,6.42815e+06
+remap_b0,die_area_um2,6.54074e+06
+remap_b0,excepted_endpoints,4980
+remap_b0,exceptions,8
+remap_b0,hold_slack_ns,0.053926
+remap_b0,max_delays_ns,52
+remap_b0,period_ns,12
+remap_b0,power_mw,158.228
+remap_b0,setup_slack_ns,0.092794
+remap_b0,synth_cells,49531
+remap_b0,timed_endpoints,55209
+remap_b0,wire_length_um,3.49744e+06

@@ -20,73 +20,63 @@ macros.
 
 ## Status
 
-**A0 is signed off; B0 is not, so the design as a whole is not signed off
-and release 1.0 is not made.** The RTL is frozen at commit `05af42b` (runs,
-RTL freeze). `make signoff` builds both outlines from a clean checkout: A0 to
-placement, then A0 and B0 (the narrower outline, from A0's placed netlist)
-side by side through scan chains, the buffered H-tree of the core clock,
-routing, a post-route clock balance with setup and hold repair on extracted
-wires, fill and GDS, then the project's checks, the hand-off views and every
-sign-off check for each outline, ending with one line of result for each.
+**Both outlines have a SIGNOFF PASS, each from its own run; release 1.0 is
+not made.** The two passes come from two commits' flow files and not from one
+`make signoff` of one commit, which the release needs (below). The RTL is
+frozen at commit `05af42b` (runs, RTL freeze). `make signoff` builds both
+outlines from a clean checkout: A0 to placement, then A0 and B0 (the
+narrower outline, from A0's placed netlist) side by side through scan chains,
+the buffered H-tree of the core clock, routing, a post-route clock balance
+with setup and hold repair on extracted wires, fill and GDS, then the
+project's checks, the hand-off views and every sign-off check for each
+outline, ending with one line of result for each.
 
-A0 (`a0-12`, run `r12`, flow files as in commit `89cd4f7`; runs, Eighth
-full pass): `make signoff` from a clean clone ended with `SIGNOFF PASS
-remap: 29 passed` and `remap: 9 passed, 0 failed`. The session that started
-the make ended during its project steps; `make signoff` was run again in the
-same clone, rebuilt nothing, and ran every step from the start. Setup +0.097
-ns at ss_100C_1v60, hold +0.072 ns at ff_n40C_1v95, no pin over the
-transition limit, 0 DRC and router markers, LVS and antennas clean, IR drop
-0.59%, 159.7 mW. The floorplan and chain check on the routed database, the
-scan shift simulation on the final netlist, the four-state bench and the
-clock report at three corners pass on the same build. `runs/signoff.csv`
-holds `a0-12`'s figures, from a `--record` sign-off of the same database.
+- A0, `a0-12` (run `r12`, flow files of `89cd4f7`; runs, Eighth full pass):
+  `make signoff` from a clean clone ended with `SIGNOFF PASS remap: 29
+  passed` and `remap: 9 passed, 0 failed`. The session that started the make
+  ended during its project steps; `make signoff` was run again in the same
+  clone, rebuilt nothing, and ran every step from the start.
+- B0, `b0-7` (flow files of `c7f7b8a`; runs, Ninth pass): laid out again from
+  `b0-6`'s global routing database in a work folder of its own, then
+  `signoff run signoff/remap_b0.toml --record` gave `SIGNOFF PASS remap_b0:
+  29 passed`, and the project's B0 steps (floorplan and chain check, outline
+  fault run, pin comparison and its fault run, scan shift, clock report,
+  hand-off views) all passed.
 
-B0 (`b0-6`, same run) is open, on the make's own result line `remap_b0: 6
-passed, 2 failed`:
-
-- the floorplan check on the routed database: the hold repair put a delay
-  cell 24.0 um from its list buffer pin, against 10 um;
-- its sign-off run was ended by the kernel's out-of-memory killer (other runs
-  shared the machine); of the checks it finished, `electrical` (13 pins over
-  0.5 ns, the worst three at 0.595 ns on inputs of the core tree's third
-  level, behind a level-two wire that the global router put on met1) and
-  `slack` (setup -0.023 ns at an output FIFO clock gate's enable) were open,
-  and the others passed.
-
-The fixes for all three are committed: a sizing-only setup repair in every
-post-route round, new delay cells at macro pins placed at their registers,
-and met3/met4 guides for the clock tree's trunk and level nets (runs, Ninth
-pass). A B0 layout with them is in progress from `b0-6`'s global routing.
+Open: `c7f7b8a` changes the routing stage (route guides of the clock tree's
+level nets, and setup repair in every post-route round), so A0 with the
+current flow has not been routed, and no `make signoff` of one commit has
+given both passes. That run from a clean checkout, and then `--release` for
+both configurations and the tag `v1.0`, are the next step. `tb/pending` has
+no open items. `runs/signoff.csv` holds `a0-12`'s and `b0-7`'s figures, each
+from a `--record` sign-off.
 
 A weakness, not a target miss: the clock gates' own clock inputs see up to
-0.249 ns at tt_025C_1v80 (B0 0.247 ns) in `r12`, inside the 0.5 ns limit of
-every pin but above the 150 ps that the registers meet.
+0.249 ns at tt_025C_1v80 in `a0-12` (0.254 ns in `b0-7`), inside the 0.5 ns
+limit of every pin but above the 150 ps that the registers meet. The design
+has one level, so flat timing across a hierarchy does not apply.
 
-Open items are listed in `tb/pending`. The design has one level, so flat
-timing across a hierarchy does not apply.
-
-| Target (specification) | Limit | Measured (A0 unless B0 is named) | Run, commit |
-|---|---|---|---|
-| Block time, sustained workload | at most 528 core clocks | 513 clocks, passes (sign-off `bench`) | `a0-12`, `89cd4f7` |
-| Setup and hold slack, both modes, all corners | not negative | setup +0.097 ns (ss_100C_1v60), hold +0.072 ns (ff_n40C_1v95), sign-off `slack` 45 of 45 items; B0 setup -0.023 ns on the routing stage's extraction (open, sign-off not read) | `a0-12` and `b0-6`, `89cd4f7` |
-| Core clock insertion delay | at most 3.5 ns | 3.223 ns at ss_100C_1v60 with the 5% late derate, 1.838 at tt, 1.231 at ff; B0 3.136, 1.818, 1.236 | `make clock-report`, `a0-12` and `b0-6`, `89cd4f7` |
-| Core clock skew | at most 0.7 ns | 0.565 ns at ss_100C_1v60, 0.304 at tt, 0.192 at ff; B0 0.496, 0.313, 0.214 | `make clock-report`, `a0-12` and `b0-6`, `89cd4f7` |
-| Register clock pin slew at tt_025C_1v80 | at most 150 ps | 123 ps (B0 124 ps) | `make clock-report`, `a0-12` and `b0-6`, `89cd4f7` |
-| Port skew of each clock (sign-off `clocks`) | at most 0.5 ns in `func` | passes, video clock 0.196 ns at ss_100C_1v60 (0.608 in `a0-11`); B0 not read yet | sign-off `clocks`, `a0-12`, `89cd4f7` |
-| Transitions at ss_100C_1v60 | at most 0.5 ns | passes, no pin over; B0 0.595 ns at three inputs of the core tree's third level and 10 pins up to 0.505 ns on the routing stage's extraction (open) | sign-off `electrical`, `a0-12`; flow log, `b0-6`; `89cd4f7` |
-| Static IR drop per rail | 3% | 0.59% on VDD | sign-off `ir`, `a0-12`, `89cd4f7` |
-| Die area (A0 outline goal) | at most 7,310,000 um2 | 7,309,930 um2 (3,812.02 x 1,917.60 um) | sign-off `goals`, `a0-12`, `89cd4f7` |
-| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis | sign-off `size`, `a0-12`, `89cd4f7` |
-| Utilization at floorplan | 43% | 42.92% | RTL freeze, `place-3`, `5fb443b` |
-| B0 outline | 48.0% utilization, whole sites | core width 3,390.66 um (7,371 sites), die 3,410.90 x 1,917.60 um; pins as A0's and as the committed pin file | B0 floorplan check, `make handoff-b0`, `b0-6`, `89cd4f7` |
-| Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes on both outlines | `make scan-shift-final`, `b0-scan-shift-final`, `a0-12` and `b0-6`, `89cd4f7` |
-| Address and select registers at their macro pins | register and driver within 10 um | 8.6 um, no delay cell (A0); B0 has a hold delay cell at two pins, one 24.0 um away (open) | `scripts/check_floorplan.tcl` on the final databases, `a0-12` and `b0-6`, `89cd4f7` |
-| Coverage | 90% of lines and branches | 99.0% and 98.4%, passes | sign-off `coverage`, `a0-12`, `89cd4f7` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100%, passes | sign-off `mutants`, `a0-12`, `89cd4f7` |
-| Routing | clean | passes, 0 router markers; B0's last detailed route left 0 markers (sign-off not read) | sign-off `routing`, `a0-12`; flow log, `b0-6`; `89cd4f7` |
-| Antennas | clean | passes | sign-off `antenna`, `a0-12`, `89cd4f7` |
-| LVS | clean | passes, 11 of 11 items | sign-off `lvs`, `a0-12`, `89cd4f7` |
-| DRC | clean | passes, 0 markers (1,807 in `a0-11`) | sign-off `drc`, `a0-12`, `89cd4f7` |
+| Target (specification) | Limit | A0: `a0-12`, `r12`, `89cd4f7` | B0: `b0-7`, `c7f7b8a` | Source |
+|---|---|---|---|---|
+| Block time, sustained workload | at most 528 core clocks | 513 | 513 | sign-off `bench` |
+| Setup slack, both modes, all corners | not negative | +0.097 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | sign-off `slack` |
+| Hold slack, both modes, all corners | not negative | +0.072 ns (ff_n40C_1v95) | +0.054 ns (ff_n40C_1v95) | sign-off `slack` |
+| Core clock insertion delay (late derate) | at most 3.5 ns | 3.223 ns at ss_100C_1v60, 1.838 at tt, 1.231 at ff | 3.015, 1.714, 1.150 ns | `make clock-report`, `b0-clock-report` |
+| Core clock skew | at most 0.7 ns | 0.565 ns at ss_100C_1v60, 0.304 at tt, 0.192 at ff | 0.518, 0.298, 0.185 ns | `make clock-report`, `b0-clock-report` |
+| Register clock pin slew at tt_025C_1v80 | at most 150 ps | 123 ps | 125 ps | clock report; sign-off `clocks` |
+| Port skew of each clock in `func` | at most 0.5 ns | video clock 0.196 ns at ss_100C_1v60 | core clock 0.239 ns, video clock 0.149 ns at ss_100C_1v60 | sign-off `clocks` |
+| Transitions | at most 0.5 ns | no pin over | no pin over; worst 0.335 ns at ss_100C_1v60 | sign-off `electrical` |
+| Static IR drop per rail | 3% | 0.59% on VDD | 0.52% on VDD and on VSS | sign-off `ir` |
+| Power (workload, tt_025C_1v80) | none | 159.7 mW | 158.2 mW | sign-off `power` |
+| Die | A0 at most 7,310,000 um2; B0 at most 3,410.90 um wide | 7,309,930 um2 (3,812.02 x 1,917.60 um) | 6,540,742 um2 (3,410.90 x 1,917.60 um) | sign-off `goals` |
+| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis | the same netlist | sign-off `size` |
+| Utilization | A0 43% at floorplan; B0 48.0%, whole sites | 42.92% | core 3,390.66 um wide (7,371 sites) | floorplan checks |
+| Pins | B0 keeps A0's west, north and south pins, and the east pins' order | 239 pins, as `handoff/remap_pins.txt` | as A0's, and as `handoff/remap_b0_pins.txt` | `b0-compare-pins`, `make handoff`, `make handoff-b0` |
+| Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes | the same chains; shift simulation passes | `scan-shift-final`, `b0-scan-shift-final` |
+| Address and select registers at their macro pins | register and driver within 10 um | 8.6 um, no delay cell | 8.6 um, no delay cell | `scripts/check_floorplan.tcl` on the final database |
+| Coverage | 90% of lines and branches | 99.0% and 98.4% | passes | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | passes | sign-off `mutants` |
+| Routing, antennas, LVS, DRC | clean | pass; 0 router and 0 DRC markers | pass; 0 router and 0 DRC markers | sign-off `routing`, `antenna`, `lvs`, `drc` |
 
 Timing and the clock figures rest on the SRAM macros' typical-only timing
 view (with 10% derates) and are estimates. The clock report judges the

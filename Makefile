@@ -1,5 +1,7 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# extra flags of the two full sign-off runs in make signoff, e.g. --release
+SIGNOFF_FLAGS ?=
 NUM_CORES ?= 8
 BUILD := build
 
@@ -46,7 +48,7 @@ signoff-steps-remap signoff-steps-remap_b0: signoff-steps-%:
 	[ $$failed -eq 0 ]
 
 signoff-all: finish
-	$(SIGNOFF) run signoff/remap.toml --out $(BUILD)/signoff/remap
+	$(SIGNOFF) run signoff/remap.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/remap
 
 lint:
 	verilator --lint-only -Wno-fatal -Wno-MULTITOP --top-module remap \

@@ -98,6 +98,7 @@ needed only for `make model`.
 |---|---|
 | `make ci` | the test command: lint, model self-tests, case regeneration check, the slot unit bench, the position walk unit bench and its run against a copy with mutant 27 (which must fail), the four-state bench and its fault run, `signoff run --only lock,design,coverage` and `--only lock,design,bench,mutants`, the flow through placement with its checks and the floorplan and chain check, that check on a database with one bank turned over and on one with a chain opened (both must fail), the scan shift simulation and its fault run, and `signoff run --early` on the placed database |
 | `make signoff` | everything from the sources to GDS for both outlines: A0 through placement, then A0 and B0 (from A0's placed netlist) side by side to GDS; then, side by side for the two outlines, the floorplan and chain check on the routed database, the scan shift simulation on the final netlist, the clock report at three corners, the hand-off views with their checks, and every sign-off check, with A0's four-state bench, clock report fault run and hand-off fault runs, and B0's outline fault run and pin comparison with its fault run; it ends with one line of result for each outline |
+| `make signoff SIGNOFF_FLAGS=--release` | the same, with both sign-off runs under the release bars (every check, nothing open) |
 | `signoff run signoff/remap.toml --record` | the whole sign-off on a built tree, writing its figures to `runs/signoff.csv`, which the `record` check compares later runs with |
 | `make bench`, `make mutants` | the testbench, and the testbench with mutants, under sign-off |
 | `make model` | the Murphi models of the slot protocol (outside CI) |

@@ -110,8 +110,9 @@ in A0), and met5 is not obstructed between those pins and the die edge.
 The static IR drop is shared between the levels of the chip, because the drops
 add. The block's own share is 3% of the supply on each rail, measured from the
 strap ends with 4 mW in each SRAM macro. With every strap fed at both ends,
-run ``a0-12`` gave 0.59% at 159.7 mW for A0 (runs, Eighth full pass), and
-run ``b0-7`` 0.52% (9.3 mV) at 158.2 mW for B0 (runs, Ninth pass). The drop of the chip's grid up to the strap ends comes on
+the release run ``r13`` (runs, Release 1.0) gave 0.59% (10.6 mV) at
+159.7 mW for A0 (``a0-13``) and 0.52% (9.3 mV) at 158.2 mW for B0
+(``b0-8``). The drop of the chip's grid up to the strap ends comes on
 top and is the chip's to budget. A strap fed at one end only is not covered by
 these figures.
 
@@ -131,10 +132,11 @@ block's west pins. The AXI budgets of 4.8 ns hold only if the core clock
 reaches the block's registers within 3.5 ns of its ``core_clk`` pin at
 ss_100C_1v60, with at most 0.7 ns between the earliest and the latest
 register, so that the chip's tree can match the switch's port registers to
-them. The clock reports of runs ``a0-12`` (runs, Eighth full pass, flow
-files of commit ``89cd4f7``) and ``b0-7`` (runs, Ninth pass, commit
-``c7f7b8a``) read each outline's routed database with the hand-off SPEF of
-each corner and a ``buf_2`` driving the clock pin.
+them. The clock reports of the release run ``r13`` (runs, Release 1.0;
+``a0-13`` and ``b0-8``, commit ``5e1344e``) read each outline's routed
+database with the hand-off SPEF of each corner and a ``buf_2`` driving the
+clock pin. They equal those of the earlier runs ``a0-12`` and ``b0-7`` to
+the picosecond.
 
 ===============  ========================  ============  ==========  ========================  ============  ==========
 Corner           A0 latest (no derate)     A0 earliest   A0 skew     B0 latest (no derate)     B0 earliest   B0 skew
@@ -147,25 +149,24 @@ ff_n40C_1v95     1.231 ns (1.173 ns)       1.039 ns      0.192 ns    1.150 ns (1
 Latest and earliest include the constraints' 5% late derate, and the latest
 is also given without it. In these runs the register clock pins saw at most
 0.123 ns (A0) and 0.125 ns (B0) at tt_025C_1v80, and the clock gates' inputs
-at most 0.249 and 0.254 ns. Sign-off's port skew check passes on both: the
-video port registers within 0.196 ns (A0) and 0.149 ns (B0) at
-ss_100C_1v60.
+at most 0.249 and 0.254 ns. Sign-off's port skew check passes on both at
+ss_100C_1v60: the core clock's port registers within 0.196 ns (A0) and
+0.239 ns (B0), the video clock's within 0.141 ns (A0) and 0.149 ns (B0).
 
 The timing models carry the block's own insertion delays as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. In them
 the clock pin is driven ideally, no derate applies and the parasitics are those
 of the hand-off views, so their figures are lower than the clock report's.
-From the hand-off views of the earlier runs ``a0-11`` and ``b0-5`` (runs,
-Seventh full pass; the views of ``a0-12`` and ``b0-7`` were built and
-checked but these figures were not read from them again), the core clock's
-rising edge reaches the registers between these times:
+From the hand-off views of the release run ``r13`` (runs, Release 1.0;
+``a0-13`` and ``b0-8``, commit ``5e1344e``), the core clock's rising edge
+reaches the registers between these times:
 
 ===============  ======================  ======================
 Corner           A0                      B0
 ===============  ======================  ======================
-ss_100C_1v60     2.421 to 2.921 ns       2.349 to 2.868 ns
-tt_025C_1v80     1.388 to 1.674 ns       1.341 to 1.654 ns
-ff_n40C_1v95     0.944 to 1.125 ns       0.916 to 1.115 ns
+ss_100C_1v60     2.425 to 2.963 ns       2.265 to 2.758 ns
+tt_025C_1v80     1.403 to 1.692 ns       1.286 to 1.570 ns
+ff_n40C_1v95     0.951 to 1.134 ns       0.878 to 1.054 ns
 ===============  ======================  ======================
 
 Resets
@@ -215,7 +216,7 @@ synchronizers are bypassed so that the reset pins reach the registers
 directly. Nine chains run from ``scan_in[k]`` to ``scan_out[k]``.
 
 =====  ==============  ===========================================
-Chain  Clock           Length in runs ``a0-11`` and ``b0-5``
+Chain  Clock           Length in runs ``a0-13`` and ``b0-8``
 =====  ==============  ===========================================
 0-7    ``core_clk``    1,144 or 1,145 flops
 8      ``video_clk``   101 flops

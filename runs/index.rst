@@ -232,3 +232,13 @@ SRAM macros' typical-only timing view and are estimates.
      - 0 markers; sign-off: 0
      - cell area 734,613 (sign-off)
      - Ninth pass
+   * - ``a0-13``, ``b0-8`` (``r13``)
+     - ``5e1344e`` (release 1.0, ``v1.0``)
+     - clean clone, empty home folder, ``make signoff FLOW_CORES=7 SIGNOFF_FLAGS=--release``: both outlines from the sources to GDS, every project step (``remap: 9 passed, 0 failed``, ``remap_b0: 8 passed, 0 failed``) and both sign-off runs under the release bars: ``SIGNOFF PASS remap`` and ``SIGNOFF PASS remap_b0``; 339 minutes
+     - +0.264 (A0), +0.093 (B0), sign-off, ``func``, ss
+     - 
+     - +0.072 (A0), +0.054 (B0), ff
+     - 0 (both)
+     - 0 markers (both); sign-off: 0 (both)
+     - 68,894 placed, 742,506 (A0); 69,146, 734,613 (B0)
+     - Release 1.0

@@ -12,70 +12,54 @@ standard cells.
 ![Routed remap, A0 outline, signal wires only](doc/layout_routed.png)
 
 The picture (`make picture`) shows the signal wires of the routed A0
-database of run `a0-12` (run `r12`, commit `89cd4f7`): banks in two rows
+database of release run `r13` (`a0-13`, commit `5e1344e`): banks in two rows
 around the central channel, the list buffer in the west of the channel, and
 the output FIFO beside the east pins. Nets between the channel and the bank
 rows pass through the gaps between the banks and between the two list buffer
 macros.
 
-## Status
+## Release 1.0
 
-**Both outlines have a SIGNOFF PASS, each from its own run; release 1.0 is
-not made.** The two passes come from two commits' flow files and not from one
-`make signoff` of one commit, which the release needs (below). The RTL is
-frozen at commit `05af42b` (runs, RTL freeze). `make signoff` builds both
-outlines from a clean checkout: A0 to placement, then A0 and B0 (the
-narrower outline, from A0's placed netlist) side by side through scan chains,
-the buffered H-tree of the core clock, routing, a post-route clock balance
-with setup and hold repair on extracted wires, fill and GDS, then the
-project's checks, the hand-off views and every sign-off check for each
-outline, ending with one line of result for each.
+**Release 1.0 is commit `5e1344e`, tagged `v1.0`. Both outlines are signed
+off in one run.** One `make signoff FLOW_CORES=7 SIGNOFF_FLAGS=--release`
+from a clean clone of that commit with an empty home folder (run `r13`;
+runs, Release 1.0) built A0 (`a0-13`) and B0 (`b0-8`) from the sources. Its
+two sign-off verdicts, and the result line of each outline that ends the
+make:
 
-- A0, `a0-12` (run `r12`, flow files of `89cd4f7`; runs, Eighth full pass):
-  `make signoff` from a clean clone ended with `SIGNOFF PASS remap: 29
-  passed` and `remap: 9 passed, 0 failed`. The session that started the make
-  ended during its project steps; `make signoff` was run again in the same
-  clone, rebuilt nothing, and ran every step from the start.
-- B0, `b0-7` (flow files of `c7f7b8a`; runs, Ninth pass): laid out again from
-  `b0-6`'s global routing database in a work folder of its own, then
-  `signoff run signoff/remap_b0.toml --record` gave `SIGNOFF PASS remap_b0:
-  29 passed`, and the project's B0 steps (floorplan and chain check, outline
-  fault run, pin comparison and its fault run, scan shift, clock report,
-  hand-off views) all passed.
+```
+SIGNOFF PASS remap_b0: 30 passed; not applicable: lock, rebuilt, levels, faults
+SIGNOFF PASS remap: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+remap: 9 passed, 0 failed
+remap_b0: 8 passed, 0 failed
+```
 
-Open: `c7f7b8a` changes the routing stage (route guides of the clock tree's
-level nets, and setup repair in every post-route round), so A0 with the
-current flow has not been routed, and no `make signoff` of one commit has
-given both passes. That run from a clean checkout, and then `--release` for
-both configurations and the tag `v1.0`, are the next step. `tb/pending` has
-no open items. `runs/signoff.csv` holds `a0-12`'s and `b0-7`'s figures, each
-from a `--record` sign-off.
+`lock` is not applicable in a clone outside the main checkout; there,
+`signoff lock` finds the project's copy of the limits equal to the lock.
 
-A weakness, not a target miss: the clock gates' own clock inputs see up to
-0.249 ns at tt_025C_1v80 in `a0-12` (0.254 ns in `b0-7`), inside the 0.5 ns
-limit of every pin but above the 150 ps that the registers meet. The design
-has one level, so flat timing across a hierarchy does not apply.
+Every figure below comes from that run and commit: sign-off's report of each
+outline, the clock reports and the floorplan checks of the same build.
 
-| Target (specification) | Limit | A0: `a0-12`, `r12`, `89cd4f7` | B0: `b0-7`, `c7f7b8a` | Source |
+| Target (specification) | Limit | A0: `a0-13` (`r13`, `5e1344e`) | B0: `b0-8` (`r13`, `5e1344e`) | Source |
 |---|---|---|---|---|
 | Block time, sustained workload | at most 528 core clocks | 513 | 513 | sign-off `bench` |
-| Setup slack, both modes, all corners | not negative | +0.097 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | sign-off `slack` |
+| Setup slack, both modes, all corners | not negative | +0.264 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | sign-off `slack` |
 | Hold slack, both modes, all corners | not negative | +0.072 ns (ff_n40C_1v95) | +0.054 ns (ff_n40C_1v95) | sign-off `slack` |
 | Core clock insertion delay (late derate) | at most 3.5 ns | 3.223 ns at ss_100C_1v60, 1.838 at tt, 1.231 at ff | 3.015, 1.714, 1.150 ns | `make clock-report`, `b0-clock-report` |
 | Core clock skew | at most 0.7 ns | 0.565 ns at ss_100C_1v60, 0.304 at tt, 0.192 at ff | 0.518, 0.298, 0.185 ns | `make clock-report`, `b0-clock-report` |
 | Register clock pin slew at tt_025C_1v80 | at most 150 ps | 123 ps | 125 ps | clock report; sign-off `clocks` |
-| Port skew of each clock in `func` | at most 0.5 ns | video clock 0.196 ns at ss_100C_1v60 | core clock 0.239 ns, video clock 0.149 ns at ss_100C_1v60 | sign-off `clocks` |
-| Transitions | at most 0.5 ns | no pin over | no pin over; worst 0.335 ns at ss_100C_1v60 | sign-off `electrical` |
-| Static IR drop per rail | 3% | 0.59% on VDD | 0.52% on VDD and on VSS | sign-off `ir` |
+| Port skew of each clock in `func` | at most 0.5 ns | core clock 0.196 ns, video clock 0.141 ns at ss_100C_1v60 | core clock 0.239 ns, video clock 0.149 ns at ss_100C_1v60 | sign-off `clocks` |
+| Transitions | at most 0.5 ns | no pin over; worst 0.319 ns at ss_100C_1v60 | no pin over; worst 0.335 ns at ss_100C_1v60 | sign-off `electrical` |
+| Static IR drop per rail | 3% | 0.59% (10.6 mV) | 0.52% (9.3 mV) | sign-off `ir` |
 | Power (workload, tt_025C_1v80) | none | 159.7 mW | 158.2 mW | sign-off `power` |
 | Die | A0 at most 7,310,000 um2; B0 at most 3,410.90 um wide | 7,309,930 um2 (3,812.02 x 1,917.60 um) | 6,540,742 um2 (3,410.90 x 1,917.60 um) | sign-off `goals` |
-| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis | the same netlist | sign-off `size` |
-| Utilization | A0 43% at floorplan; B0 48.0%, whole sites | 42.92% | core 3,390.66 um wide (7,371 sites) | floorplan checks |
+| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis; 68,894 placed | the same netlist; 69,146 placed | sign-off `size` |
+| Utilization | A0 43% at floorplan; B0 48.0%, whole sites | 42.92% | 48.00%, core 3,390.66 um wide (7,371 sites) | floorplan checks |
 | Pins | B0 keeps A0's west, north and south pins, and the east pins' order | 239 pins, as `handoff/remap_pins.txt` | as A0's, and as `handoff/remap_b0_pins.txt` | `b0-compare-pins`, `make handoff`, `make handoff-b0` |
 | Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes | the same chains; shift simulation passes | `scan-shift-final`, `b0-scan-shift-final` |
 | Address and select registers at their macro pins | register and driver within 10 um | 8.6 um, no delay cell | 8.6 um, no delay cell | `scripts/check_floorplan.tcl` on the final database |
-| Coverage | 90% of lines and branches | 99.0% and 98.4% | passes | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | passes | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.0% and 98.4% | 99.0% and 98.4% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | sign-off `mutants` |
 | Routing, antennas, LVS, DRC | clean | pass; 0 router and 0 DRC markers | pass; 0 router and 0 DRC markers | sign-off `routing`, `antenna`, `lvs`, `drc` |
 
 Timing and the clock figures rest on the SRAM macros' typical-only timing
@@ -85,6 +69,38 @@ Mutants 6, 18 and 27 survive sign-off's mutation check: 6 and 18 are argued
 to have no effect at the ports in doc/testbench.rst, and 27, which no run of
 the top-level bench reaches, is killed by the unit bench of the position walk
 (`make unit-interp-fault`), which sign-off's check does not run.
+
+## Status
+
+Closed: every target of the specification on both outlines, in one
+`make signoff` of the release commit, with sign-off's release bars. The RTL
+is frozen at commit `05af42b` (runs, RTL freeze). `make signoff` builds both
+outlines from a clean checkout: A0 to placement, then A0 and B0 (the
+narrower outline, from A0's placed netlist) side by side through scan
+chains, the buffered H-tree of the core clock, routing, a post-route clock
+balance with setup and hold repair on extracted wires, fill and GDS, then
+the project's checks, the hand-off views and every sign-off check for each
+outline, ending with one line of result for each. `tb/pending` and
+`signoff/pending` have no open items. `runs/signoff.csv` holds the figures
+of `a0-12` and `b0-7`, each from a `--record` sign-off; the release run's
+`record` check compared its figures with them and passed.
+
+Open, none of them a target miss:
+- The clock gates' own clock inputs see up to 0.249 ns at tt_025C_1v80 in
+  A0 (0.254 ns in B0), inside the 0.5 ns limit of every pin but above the
+  150 ps that the registers meet.
+- The global router does not keep clock nets to met3 and met4 (`set_routing_layers -clock`);
+  the flow guides the tree's trunk and level nets again before detailed
+  routing where they ran on met1 or met2, but arm nets still run partly on
+  met1 and met2.
+- The placement of new hold delay cells at their macro pin registers has
+  run only on one saved database: no routed run has added such a cell.
+- make decides by dates, not contents, so a changed date reruns a stage.
+- A routed database loaded from its file cannot be rerouted by the flow's
+  detailed router (DRT-1010), so a post-route repair runs in the routing
+  stage's own session.
+
+The design has one level, so flat timing across a hierarchy does not apply.
 
 ## Using it
 

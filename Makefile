@@ -5,9 +5,18 @@ SIGNOFF_FLAGS ?=
 NUM_CORES ?= 8
 BUILD := build
 
-.PHONY: ci signoff signoff-steps-remap signoff-steps-remap_b0 signoff-all lint model-test cases cases-check bench coverage mutants unit-slots four-state four-state-fault clean
+# The flow reads its committed inputs from a copy in the build folder, which
+# flow/mirror.py writes only where a file's content differs from the checkout.
+# A stage therefore reruns when an input's content changes, and not when a
+# fresh checkout only gives the files new dates. The copy is brought up to
+# date each time make reads this file, before any date is compared.
+SRC := $(BUILD)/src
+MIRROR_LINE := $(shell $(PYTHON) flow/mirror.py . $(SRC) rtl constraints flow scripts 2>&1 | tail -n 1)
+$(if $(filter mirror:,$(firstword $(MIRROR_LINE))),,$(error flow/mirror.py failed: $(MIRROR_LINE)))
 
-CI_STEPS := lint model-test cases-check unit-slots unit-interp unit-interp-fault four-state four-state-fault coverage mutants place check-floorplan-fault check-scan-fault scan-shift scan-shift-fault early
+.PHONY: ci mirror-test mirror-test-fault signoff signoff-steps-remap signoff-steps-remap_b0 signoff-all lint model-test cases cases-check bench coverage mutants unit-slots four-state four-state-fault clean
+
+CI_STEPS := lint mirror-test mirror-test-fault model-test cases-check unit-slots unit-interp unit-interp-fault four-state four-state-fault coverage mutants place check-floorplan-fault check-scan-fault scan-shift scan-shift-fault early
 
 ci:
 	@passed=0; failed=0; \
@@ -17,6 +26,19 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# the copy that the flow reads: dates follow content (flow/mirror.py)
+mirror-test:
+	$(PYTHON) tests/mirror_test.py flow/mirror.py
+
+# the test must fail on a copy of the script that writes every file again
+mirror-test-fault:
+	mkdir -p $(BUILD)/mirror_fault
+	sed 's/if os.path.isfile(target) and read(target) == content:/if False:/' flow/mirror.py > $(BUILD)/mirror_fault/mirror.py
+	! grep -q "read(target) == content" $(BUILD)/mirror_fault/mirror.py
+	! $(PYTHON) tests/mirror_test.py $(BUILD)/mirror_fault/mirror.py > $(BUILD)/mirror_fault/test.log
+	cat $(BUILD)/mirror_fault/test.log
+	grep -q "^FAIL  dates: rewritten although unchanged" $(BUILD)/mirror_fault/test.log
 
 # Everything from the sources to GDS for both outlines, the project's own
 # checks and every sign-off check in both modes at all corners. B0 starts from

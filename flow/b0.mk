@@ -1,7 +1,7 @@
 B0_RESULTS = $(FLOW_WORK)/results/sky130hd/remap/b0
 B0_REPORTS = $(FLOW_WORK)/reports/sky130hd/remap/b0
-B0_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_b0.mk FLOW_VARIANT=b0 \
-          WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+B0_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SRC)/flow/config_b0.mk FLOW_VARIANT=b0 \
+          VIEWS_DIR=$(CURDIR)/build/views WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 B0_OPENROAD = FLOW_RESULTS=$(B0_RESULTS) FLOW_REPORTS=$(B0_REPORTS) openroad -no_splash -threads $(FLOW_CORES) -exit
 
 # the project's own B0 checks, for make signoff
@@ -19,29 +19,29 @@ $(FLOW_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory finish
 
 # A0's netlist after chain stitching, without the buffers and sizes of its placement
-$(B0_RESULTS)/1_0_a0_netlist.v: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_3_place_gp.odb flow/netlist_b0.tcl flow/setup.tcl
+$(B0_RESULTS)/1_0_a0_netlist.v: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_3_place_gp.odb $(SRC)/flow/netlist_b0.tcl $(SRC)/flow/setup.tcl
 	mkdir -p $(B0_RESULTS) $(B0_REPORTS)
 	B0_NETLIST=$@ $(FLOW_OPENROAD) -log $(B0_REPORTS)/netlist.txt flow/netlist_b0.tcl
 
 # The flow's own synthesis step only copies the netlist in. Its stages run by
 # their do- targets, because the flow's file targets would wait for a
 # synthesis checkpoint that a netlist start never writes.
-$(B0_RESULTS)/1_synth.odb: $(B0_RESULTS)/1_0_a0_netlist.v constraints/remap_flow.sdc constraints/remap_common.sdc
+$(B0_RESULTS)/1_synth.odb: $(B0_RESULTS)/1_0_a0_netlist.v $(SRC)/constraints/remap_flow.sdc $(SRC)/constraints/remap_common.sdc
 	$(B0_MAKE) do-yosys do-1_synth
 
 $(B0_RESULTS)/2_floorplan.odb: $(B0_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/2_1_floorplan.odb \
-                               flow/setup.tcl flow/floorplan_b0.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
-                               flow/pdn.tcl flow/power_sources.tcl
+                               $(SRC)/flow/setup.tcl $(SRC)/flow/floorplan_b0.tcl $(SRC)/flow/pins.tcl $(SRC)/flow/macros.tcl $(SRC)/flow/tapcell.tcl \
+                               $(SRC)/flow/pdn.tcl $(SRC)/flow/power_sources.tcl
 	$(B0_MAKE) do-floorplan
 
-$(B0_RESULTS)/3_place.odb: $(B0_RESULTS)/2_floorplan.odb flow/macro_registers.tcl flow/global_place_b0.tcl flow/legalize.tcl
+$(B0_RESULTS)/3_place.odb: $(B0_RESULTS)/2_floorplan.odb $(SRC)/flow/macro_registers.tcl $(SRC)/flow/global_place_b0.tcl $(SRC)/flow/legalize.tcl
 	$(B0_MAKE) do-place
 
-$(B0_RESULTS)/4_cts.odb: $(B0_RESULTS)/3_place.odb flow/clock_tree.tcl flow/post_cts.tcl flow/clock_balance.tcl
+$(B0_RESULTS)/4_cts.odb: $(B0_RESULTS)/3_place.odb $(SRC)/flow/clock_tree.tcl $(SRC)/flow/post_cts.tcl $(SRC)/flow/clock_balance.tcl
 	$(B0_MAKE) do-cts
 
-$(B0_RESULTS)/5_route.odb: $(B0_RESULTS)/4_cts.odb flow/global_route.tcl flow/antennas.tcl flow/decap.tcl flow/tree_guides.tcl \
-                           flow/antennas_route.tcl flow/transitions_route.tcl flow/eco.tcl flow/clock_balance.tcl
+$(B0_RESULTS)/5_route.odb: $(B0_RESULTS)/4_cts.odb $(SRC)/flow/global_route.tcl $(SRC)/flow/antennas.tcl $(SRC)/flow/decap.tcl $(SRC)/flow/tree_guides.tcl \
+                           $(SRC)/flow/antennas_route.tcl $(SRC)/flow/transitions_route.tcl $(SRC)/flow/eco.tcl $(SRC)/flow/clock_balance.tcl
 	$(B0_MAKE) do-route
 
 $(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/5_route.odb

@@ -6,8 +6,9 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/remap/base
 FLOW_CORES ?= 8
 FLOW_VIEWS = $(addprefix build/views/,sky130_sram_2kbyte_1rw1r_32x512_8.lef sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
              sky130_sram_1kbyte_1rw1r_32x256_8.lef sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib)
-FLOW_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-            WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+# the flow reads the copy of the inputs that make keeps in $(SRC)
+FLOW_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SRC)/flow/config.mk \
+            VIEWS_DIR=$(CURDIR)/build/views WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 FLOW_OPENROAD = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) openroad -no_splash -threads $(FLOW_CORES) -exit
 
 .PHONY: views synth floorplan place cts route finish check-floorplan check-floorplan-fault check-scan-fault scan-shift scan-shift-fault \
@@ -15,7 +16,7 @@ FLOW_OPENROAD = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) openro
 
 views: $(FLOW_VIEWS)
 
-$(FLOW_VIEWS) &: scripts/make_views.tcl
+$(FLOW_VIEWS) &: $(SRC)/scripts/make_views.tcl
 	tclsh scripts/make_views.tcl build/views
 
 synth: views

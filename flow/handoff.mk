@@ -47,21 +47,21 @@ $(HANDOFF_OUTPUT).gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF_LOGS)
 	cp $< $@
 
-$(HANDOFF_LAYOUT) &: $(HANDOFF_DB) scripts/handoff.tcl
+$(HANDOFF_LAYOUT) &: $(HANDOFF_DB) $(SRC)/scripts/handoff.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/layout.log scripts/handoff.tcl
 
 # each corner with its own extraction rules, one corner a session
-$(HANDOFF_OUTPUT)_%.spef: $(HANDOFF_DB) scripts/handoff_spef.tcl
+$(HANDOFF_OUTPUT)_%.spef: $(HANDOFF_DB) $(SRC)/scripts/handoff_spef.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_CORNER=$* $(HANDOFF_ENV) $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/spef_$*.log scripts/handoff_spef.tcl
 
 # the project's SDC resolved, with every corner loaded
-$(HANDOFF_SDC): $(HANDOFF_OUTPUT)_%.sdc: constraints/remap_%.sdc constraints/remap_common.sdc $(HANDOFF_SPEF) $(HANDOFF_SRAM_LIBS) scripts/handoff_sdc.tcl
+$(HANDOFF_SDC): $(HANDOFF_OUTPUT)_%.sdc: $(SRC)/constraints/remap_%.sdc $(SRC)/constraints/remap_common.sdc $(HANDOFF_SPEF) $(HANDOFF_SRAM_LIBS) $(SRC)/scripts/handoff_sdc.tcl
 	HANDOFF_MODE=$* HANDOFF_STEP=write $(HANDOFF_ENV) $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/sdc_$*.log scripts/handoff_sdc.tcl
 
 # timing models, one mode and corner a session
-$(HANDOFF_MODELS): $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_SRAM_LIBS) scripts/handoff_model.tcl
+$(HANDOFF_MODELS): $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_SRAM_LIBS) $(SRC)/scripts/handoff_model.tcl
 	model=$(patsubst $(HANDOFF_OUTPUT)_%.lib,%,$@); mode=$${model%%_*}; corner=$${model#*_}; \
 	HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_ENV) \
 	  $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/model_$$model.log scripts/handoff_model.tcl

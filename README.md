@@ -95,7 +95,6 @@ Open, none of them a target miss:
   met1 and met2.
 - The placement of new hold delay cells at their macro pin registers has
   run only on one saved database: no routed run has added such a cell.
-- make decides by dates, not contents, so a changed date reruns a stage.
 - A routed database loaded from its file cannot be rerouted by the flow's
   detailed router (DRT-1010), so a post-route repair runs in the routing
   stage's own session.
@@ -110,9 +109,16 @@ Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3 
 sky130A kit at `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). Rumur is
 needed only for `make model`.
 
+The flow reads its committed inputs (`rtl/`, `constraints/`, `flow/`,
+`scripts/`) from a copy in `build/src`, which `flow/mirror.py` brings up to
+date each time make starts and writes only where a file's content differs.
+A stage therefore reruns when one of its inputs changes in content; a fresh
+checkout beside a kept build folder, which gives every file a new date,
+reruns nothing.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, model self-tests, case regeneration check, the slot unit bench, the position walk unit bench and its run against a copy with mutant 27 (which must fail), the four-state bench and its fault run, `signoff run --only lock,design,coverage` and `--only lock,design,bench,mutants`, the flow through placement with its checks and the floorplan and chain check, that check on a database with one bank turned over and on one with a chain opened (both must fail), the scan shift simulation and its fault run, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lint, the test of the flow's input copy and its fault run, model self-tests, case regeneration check, the slot unit bench, the position walk unit bench and its run against a copy with mutant 27 (which must fail), the four-state bench and its fault run, `signoff run --only lock,design,coverage` and `--only lock,design,bench,mutants`, the flow through placement with its checks and the floorplan and chain check, that check on a database with one bank turned over and on one with a chain opened (both must fail), the scan shift simulation and its fault run, and `signoff run --early` on the placed database |
 | `make signoff` | everything from the sources to GDS for both outlines: A0 through placement, then A0 and B0 (from A0's placed netlist) side by side to GDS; then, side by side for the two outlines, the floorplan and chain check on the routed database, the scan shift simulation on the final netlist, the clock report at three corners, the hand-off views with their checks, and every sign-off check, with A0's four-state bench, clock report fault run and hand-off fault runs, and B0's outline fault run and pin comparison with its fault run; it ends with one line of result for each outline |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, with both sign-off runs under the release bars (every check, nothing open) |
 | `signoff run signoff/remap.toml --record` | the whole sign-off on a built tree, writing its figures to `runs/signoff.csv`, which the `record` check compares later runs with |

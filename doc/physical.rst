@@ -162,6 +162,21 @@ delay cell within the group's reach of the pin, and lists the pins driven
 through a delay cell. Its fault run puts a delay cell 40 um from a bank's
 ``addr1[0]`` and must fail.
 
+A delay cell that the hold repair adds at such a pin starts at its
+register's place (``flow/macro_pin_delay_cells.tcl``), and the
+legalization sets it beside the register. No routed run has added such a
+cell since this step was written. ``make check-floorplan-delay-cell``, a CI
+step, runs the step on the placed database with the fault run's delay cell
+and legalizes as the repair does; the floorplan check must then pass. On
+the placed database of run r13's A0 the cell moved from 37.6 um to
+9.99 um from bank 5's ``addr1[0]``, inside the 10 um reach by 0.01 um.
+The register's row is the first above the pin, and its three spare sites on
+each side are too narrow for the ``dlygate4sd3_1`` (eight sites), so the
+legalizer put the cell two rows higher, at x = 1,502.36 um against the pin's
+1,511.50 um. A delay cell at a register with less free room near it could
+end out of reach, and the floorplan check on the routed database would then
+fail.
+
 Scan chains
 -----------
 

@@ -41,7 +41,8 @@ $(B0_RESULTS)/4_cts.odb: $(B0_RESULTS)/3_place.odb $(SRC)/flow/clock_tree.tcl $(
 	$(B0_MAKE) do-cts
 
 $(B0_RESULTS)/5_route.odb: $(B0_RESULTS)/4_cts.odb $(SRC)/flow/global_route.tcl $(SRC)/flow/antennas.tcl $(SRC)/flow/decap.tcl $(SRC)/flow/tree_guides.tcl \
-                           $(SRC)/flow/antennas_route.tcl $(SRC)/flow/transitions_route.tcl $(SRC)/flow/eco.tcl $(SRC)/flow/clock_balance.tcl
+                           $(SRC)/flow/antennas_route.tcl $(SRC)/flow/transitions_route.tcl $(SRC)/flow/eco.tcl \
+                           $(SRC)/flow/macro_pin_delay_cells.tcl $(SRC)/flow/clock_balance.tcl
 	$(B0_MAKE) do-route
 
 $(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/5_route.odb

@@ -92,4 +92,4 @@ $(FLOW_STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/macro_registers.tcl $(FLOW_D
 $(FLOW_STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/legalize.tcl
 $(FLOW_STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/clock_balance.tcl
 $(FLOW_STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/antennas.tcl
-$(FLOW_STAGE_RESULTS)/5_2_route.odb: $(FLOW_DIR)/decap.tcl $(FLOW_DIR)/tree_guides.tcl $(FLOW_DIR)/antennas_route.tcl $(FLOW_DIR)/transitions_route.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_balance.tcl
+$(FLOW_STAGE_RESULTS)/5_2_route.odb: $(FLOW_DIR)/decap.tcl $(FLOW_DIR)/tree_guides.tcl $(FLOW_DIR)/antennas_route.tcl $(FLOW_DIR)/transitions_route.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/macro_pin_delay_cells.tcl $(FLOW_DIR)/clock_balance.tcl

@@ -11,7 +11,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CON
             VIEWS_DIR=$(CURDIR)/build/views WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 FLOW_OPENROAD = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) openroad -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: views synth floorplan place cts route finish check-floorplan check-floorplan-fault check-scan-fault scan-shift scan-shift-fault \
+.PHONY: views synth floorplan place cts route finish check-floorplan check-floorplan-fault check-floorplan-delay-cell check-scan-fault scan-shift scan-shift-fault \
         clock-report clock-report-fault picture early
 
 views: $(FLOW_VIEWS)
@@ -54,6 +54,18 @@ check-floorplan-fault: place
 	  openroad -no_splash -exit tests/faults/far_delay_cell.tcl
 	-CHECK_DB=$(FLOW_WORK)/fault_delay_cell.odb $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/floorplan_check_delay_fault.txt scripts/check_floorplan.tcl
 	grep -q "^FAIL  .* address and select registers within 10 um .*fault_delay_cell" $(FLOW_REPORTS)/floorplan_check_delay_fault.txt
+
+# The post-route repair's placement of a new delay cell at a macro pin
+# register (flow/macro_pin_delay_cells.tcl), run on the placed database with
+# the fault run's delay cell 40 um from its pin: the check must pass on the
+# result, with that pin driven through the delay cell.
+check-floorplan-delay-cell: place
+	SOURCE_DB=$(FLOW_RESULTS)/3_place.odb TARGET_DB=$(FLOW_WORK)/far_delay_cell.odb \
+	  openroad -no_splash -exit tests/faults/far_delay_cell.tcl
+	SOURCE_DB=$(FLOW_WORK)/far_delay_cell.odb TARGET_DB=$(FLOW_WORK)/delay_cell_placed.odb \
+	  $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/delay_cell_placed.txt tests/macro_pin_delay_cell.tcl
+	CHECK_DB=$(FLOW_WORK)/delay_cell_placed.odb $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/floorplan_check_delay_placed.txt scripts/check_floorplan.tcl
+	grep -q "^note  1 macro address and select pins driven through a delay cell" $(FLOW_REPORTS)/floorplan_check_delay_placed.txt
 
 # the chain check must fail on a placed database with chain 3 opened
 check-scan-fault: place

@@ -93,8 +93,12 @@ Open, none of them a target miss:
   the flow guides the tree's trunk and level nets again before detailed
   routing where they ran on met1 or met2, but arm nets still run partly on
   met1 and met2.
-- The placement of new hold delay cells at their macro pin registers has
-  run only on one saved database: no routed run has added such a cell.
+- No routed run has added a hold delay cell at a macro pin register, so the
+  step that sets such a cell beside its register has not run in a routed
+  flow. CI runs it on the placed database (`make check-floorplan-delay-cell`):
+  there the cell ended 9.99 um from its pin, inside the 10 um reach by
+  0.01 um, two rows from its register (doc/physical.rst, Registers at macro
+  pins).
 - A routed database loaded from its file cannot be rerouted by the flow's
   detailed router (DRT-1010), so a post-route repair runs in the routing
   stage's own session.
@@ -118,7 +122,7 @@ reruns nothing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, the test of the flow's input copy and its fault run, model self-tests, case regeneration check, the slot unit bench, the position walk unit bench and its run against a copy with mutant 27 (which must fail), the four-state bench and its fault run, `signoff run --only lock,design,coverage` and `--only lock,design,bench,mutants`, the flow through placement with its checks and the floorplan and chain check, that check on a database with one bank turned over and on one with a chain opened (both must fail), the scan shift simulation and its fault run, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lint, the test of the flow's input copy and its fault run, model self-tests, case regeneration check, the slot unit bench, the position walk unit bench and its run against a copy with mutant 27 (which must fail), the four-state bench and its fault run, `signoff run --only lock,design,coverage` and `--only lock,design,bench,mutants`, the flow through placement with its checks and the floorplan and chain check, that check on a database with one bank turned over, on one with a delay cell 40 um from its macro pin and on one with a chain opened (all must fail), the post-route step that sets a new delay cell at its macro pin register, run on that delay cell (the check must then pass), the scan shift simulation and its fault run, and `signoff run --early` on the placed database |
 | `make signoff` | everything from the sources to GDS for both outlines: A0 through placement, then A0 and B0 (from A0's placed netlist) side by side to GDS; then, side by side for the two outlines, the floorplan and chain check on the routed database, the scan shift simulation on the final netlist, the clock report at three corners, the hand-off views with their checks, and every sign-off check, with A0's four-state bench, clock report fault run and hand-off fault runs, and B0's outline fault run and pin comparison with its fault run; it ends with one line of result for each outline |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, with both sign-off runs under the release bars (every check, nothing open) |
 | `signoff run signoff/remap.toml --record` | the whole sign-off on a built tree, writing its figures to `runs/signoff.csv`, which the `record` check compares later runs with |
@@ -136,7 +140,7 @@ reruns nothing.
 | `rtl/` | Verilog, one module per file; the top is `remap` |
 | `tb/` | top-level testbench, the slot and position walk unit benches, the four-state bench, the scan shift bench, and the open items |
 | `model/` | reference model, tile codec, list tool, case generator, Murphi models |
-| `tests/` | generated bench cases, and the faults that the project's checks must catch |
+| `tests/` | generated bench cases, the faults that the project's checks must catch, the test of the flow's input copy and the run of the delay cell step on the placed database |
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow |
 | `flow/` | flow settings and Tcl scripts for each stage |
 | `scripts/` | run-time macro views, the floorplan and chain check, the clock report, the hand-off views |

@@ -242,3 +242,13 @@ SRAM macros' typical-only timing view and are estimates.
      - 0 markers (both); sign-off: 0 (both)
      - 68,894 placed, 742,506 (A0); 69,146, 734,613 (B0)
      - Release 1.0
+   * - ``rec13``
+     - ``5b01861``
+     - ``signoff run --record`` of both outlines on r13's build folder (``a0-13``, ``b0-8``), each in a clone beside the main checkout: ``SIGNOFF PASS remap`` and ``SIGNOFF PASS remap_b0``, ``lock`` passed; ``runs/signoff.csv`` from this run
+     - +0.264 (A0), +0.093 (B0), sign-off, ``func``, ss
+     - 
+     - +0.072 (A0), +0.054 (B0), ff
+     - 
+     - sign-off: 0 (both)
+     - 742,506 (A0); 734,613 (B0)
+     - After release 1.0

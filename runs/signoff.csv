@@ -1,6 +1,6 @@
 name,figure,value
 remap,bench_block_cycles,513
-remap,cell_area_um2,742510
+remap,cell_area_um2,742506
 remap,core_area_um2,7.18861e+06
 remap,die_area_um2,7.30993e+06
 remap,excepted_endpoints,4926
@@ -8,11 +8,11 @@ remap,exceptions,8
 remap,hold_slack_ns,0.072182
 remap,max_delays_ns,52
 remap,period_ns,12
-remap,power_mw,159.697
-remap,setup_slack_ns,0.096956
+remap,power_mw,159.7
+remap,setup_slack_ns,0.263602
 remap,synth_cells,49531
 remap,timed_endpoints,55202
-remap,wire_length_um,3.37511e+06
+remap,wire_length_um,3.37507e+06
 remap_b0,bench_block_cycles,513
 remap_b0,cell_area_um2,734613
 remap_b0,core_area_um2,6.42815e+06

@@ -1,0 +1,144 @@
+After release 1.0
+=================
+
+Release 1.0 is ``5e1344e`` (Release 1.0). The commits after it build no new
+layout. They record the release run's figures, change how make decides that
+a flow stage is out of date, and run one post-route step in CI. No flow
+step's behaviour changes: ``d57c506`` moves one procedure of the post-route
+stage into a file of its own, unchanged, and every other change is to make
+files, tests and documents.
+
+Figures recorded from the release run
+-------------------------------------
+
+Release run r13 left ``runs/signoff.csv`` with the figures of ``a0-12`` and
+``b0-7``, which its ``record`` check matched. Run ``rec13`` recorded
+``a0-13`` and ``b0-8`` themselves: ``signoff run signoff/remap.toml --record``
+and ``signoff run signoff/remap_b0.toml --record``, side by side, each in its
+own clone of ``5b01861`` whose build folder was r13's, with an empty home
+folder. The clones stood beside the main checkout, so ``lock`` ran and
+passed in both (in r13's clone it was not applicable). They took 86 (A0) and
+80 (B0) minutes. The verdicts:
+
+::
+
+  SIGNOFF PASS remap_b0: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS remap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` is not applicable in a run that writes the figures. B0's 14
+figures were written unchanged: ``b0-8`` equals ``b0-7``. Four of A0's
+changed:
+
+==================  ===========  ===========
+Figure              ``a0-12``    ``a0-13``
+==================  ===========  ===========
+setup_slack_ns      0.096956     0.263602
+cell_area_um2       742,510      742,506
+power_mw            159.697      159.7
+wire_length_um      3.37511e+06  3.37507e+06
+==================  ===========  ===========
+
+A0's hold slack (0.072182 ns), B0's setup and hold slack (0.092794 and
+0.053926 ns) and every other figure are as before.
+
+Stages rerun by content
+-----------------------
+
+Before ``109adeb``, make compared the dates of the committed flow scripts,
+constraints and RTL with the dates of the stage results. A fresh checkout
+gives every file a new date, so a build folder kept from an earlier
+checkout was rebuilt from synthesis although no input had changed. Since
+``109adeb``, ``flow/mirror.py`` keeps a copy of ``rtl/``, ``constraints/``,
+``flow/`` and ``scripts/`` in ``build/src`` and writes a file there only
+where its content differs from the checkout's. make brings the copy up to
+date each time it reads the Makefile, and the flow and the stage rules read
+the copy. A file's date in the copy is thus the time its content last
+changed.
+
+What was run, each at 4 flow threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Build folder
+     - Result
+   * - ``make floorplan`` in a clone of ``5b01861`` with the changes of
+       ``109adeb`` applied, before they were committed
+     - empty
+     - views, synthesis and floorplan, 7 minutes
+   * - every tracked file touched, ``make floorplan``
+     - the one above
+     - the flow did nothing for ``synth`` and ``floorplan``; 6 s, the
+       synthesis report and the grid file comparison only
+   * - the same touched files with the Makefile of ``5b01861``, the flow's
+       ``floorplan`` target with ``make -n``
+     - the one above
+     - the dry run lists ``clock_period.txt`` from the SDC, then
+       ``do-yosys-canonicalize``, ``do-yosys``, ``do-1_synth`` and every
+       floorplan step: the earlier make rebuilt from synthesis
+   * - a comment line added to ``flow/pins.tcl``, ``make floorplan``
+     - the one above
+     - the four floorplan steps ran again (93 s), synthesis did not
+   * - ``make b0-floorplan`` in the clean clone of ``109adeb`` in which
+       ``.ci/run`` had passed (18 passed, 0 failed)
+     - that CI run's, with A0 placed
+     - B0's netlist, synthesis step and floorplan; A0 was not rebuilt
+   * - every tracked file touched, ``make b0-floorplan place``
+     - the one above
+     - the flow did nothing for A0's ``synth``, ``floorplan`` and ``place``,
+       and no B0 step ran; 102 s, the placement checks only
+   * - the clone moved to ``d57c506`` (new content in ``flow/eco.tcl``,
+       ``flow/config.mk`` and ``flow/b0.mk``, all read from the routing
+       stage on), ``make check-floorplan-delay-cell``
+     - the one above
+     - nothing up to placement ran again; the new step ran on the placed
+       database (below)
+
+``make ci`` runs ``tests/mirror_test.py`` on ``flow/mirror.py`` (a source
+that only gets a new date keeps its copy's date; a changed source is copied
+with a new date; a copy whose source is gone is removed; the counts that the
+script prints). Its fault run gives it a copy of the script that writes
+every file, and the test must fail; it fails on the dates and the counts.
+
+The first make in a build folder without the copy writes every file of it,
+so a build folder from before ``109adeb`` is rebuilt once. The results of
+the stages are still compared by date among themselves, and the tools and
+the kit are not part of the copy: a new tool or kit version does not rerun
+a stage.
+
+Delay cells at macro pins, on the placed database
+-------------------------------------------------
+
+No routed run has added a hold delay cell at a macro address or select
+pin, so the post-route step that sets such a cell at its register's place
+had run only on ``b0-6``'s saved database (Ninth pass). ``d57c506`` moves
+the step, unchanged, into ``flow/macro_pin_delay_cells.tcl``, and
+``make check-floorplan-delay-cell`` runs it in CI: on the placed database,
+the floorplan check's fault run puts ``fault_delay_cell``
+(``dlygate4sd3_1``) 40 um from bank 5's ``addr1[0]``, between the pin and
+its register; the step, with every other cell counted as old, sets it at
+the register, the cells are legalized with the old ones locked, and the
+floorplan check must pass with that pin driven through the delay cell.
+
+On the placed database of run r13's A0, and on that of the CI run above,
+the cell moved from (1,511.50, 435.04) to (1,502.36, 484.16) um, and the
+floorplan check passed with the pin 9.99 um from the farther of register and
+cell, inside the 10 um reach by 0.01 um. The register's row is the first
+above the pin; its three spare sites on each side are too narrow for the
+cell's eight, so legalization put the cell two rows higher. A delay cell at
+a register with less free room near it could end out of reach, and the
+floorplan check on the routed database would then fail. This stays listed
+as a weakness.
+
+Open
+----
+
+- The clock gates' own clock inputs see 0.249 ns (A0) and 0.254 ns (B0) at
+  tt_025C_1v80, above the registers' 150 ps.
+- No routed run has added a delay cell at a macro pin; in CI the step leaves
+  0.01 um of the 10 um reach.
+- The global router does not keep clock nets to the clock layer range; only
+  the tree's trunk and level nets are guided again.
+- The SRAMs have typical-only timing views.
+- A routed database loaded from its file cannot be rerouted (DRT-1010).

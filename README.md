@@ -82,8 +82,16 @@ balance with setup and hold repair on extracted wires, fill and GDS, then
 the project's checks, the hand-off views and every sign-off check for each
 outline, ending with one line of result for each. `tb/pending` and
 `signoff/pending` have no open items. `runs/signoff.csv` holds the figures
-of `a0-12` and `b0-7`, each from a `--record` sign-off; the release run's
-`record` check compared its figures with them and passed.
+of the release run's `a0-13` and `b0-8`, from `--record` sign-off runs of
+r13's build in clones of `5b01861` (run `rec13`: `SIGNOFF PASS remap` and
+`SIGNOFF PASS remap_b0`, with `lock` run and passed; runs, After release
+1.0). The release run's own `record` check had passed against the earlier
+figures of `a0-12` and `b0-7`.
+
+The commits after `5e1344e` build no new layout and change no flow step's
+behaviour: they record r13's figures, make the flow's stages rerun by
+content (below), and run the post-route step that places hold delay cells
+at macro pin registers in CI, moved unchanged into a file of its own.
 
 Open, none of them a target miss:
 - The clock gates' own clock inputs see up to 0.249 ns at tt_025C_1v80 in

@@ -11,7 +11,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CON
             VIEWS_DIR=$(CURDIR)/build/views WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 FLOW_OPENROAD = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) openroad -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: views synth floorplan place cts route finish check-floorplan check-floorplan-fault check-floorplan-delay-cell check-scan-fault scan-shift scan-shift-fault \
+.PHONY: views synth floorplan place cts route finish check-floorplan check-floorplan-fault check-floorplan-delay-cell reroute-test reroute-test-fault check-scan-fault scan-shift scan-shift-fault \
         clock-report clock-report-fault picture early
 
 views: $(FLOW_VIEWS)
@@ -66,6 +66,22 @@ check-floorplan-delay-cell: place
 	  $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/delay_cell_placed.txt tests/macro_pin_delay_cell.tcl
 	CHECK_DB=$(FLOW_WORK)/delay_cell_placed.odb $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/floorplan_check_delay_placed.txt scripts/check_floorplan.tcl
 	grep -q "^note  1 macro address and select pins driven through a delay cell" $(FLOW_REPORTS)/floorplan_check_delay_placed.txt
+
+# Reroutes 20 signal nets of the routed database in a session of its own,
+# as a post-route repair outside the routing stage would
+# (tests/reroute_routed_db.tcl). Not in CI, which builds no routed database.
+reroute-test: route
+	ROUTED_DB=$(FLOW_RESULTS)/5_2_route.odb REROUTE_LOG=$(FLOW_WORK)/reroute \
+	  $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/reroute.txt tests/reroute_routed_db.tcl
+
+# the reroute test must fail on the routed database written again after an extraction
+reroute-test-fault: route
+	SOURCE_DB=$(FLOW_RESULTS)/5_2_route.odb TARGET_DB=$(FLOW_WORK)/fault_extracted.odb \
+	  REMAP_RCX_RULES_SLOW=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	  $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/fault_extracted.txt tests/faults/extract_routed_db.tcl
+	! ROUTED_DB=$(FLOW_WORK)/fault_extracted.odb REROUTE_LOG=$(FLOW_WORK)/reroute_fault \
+	  $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/reroute_fault.txt tests/reroute_routed_db.tcl
+	grep -q "DRT-1010" $(FLOW_REPORTS)/reroute_fault.txt
 
 # the chain check must fail on a placed database with chain 3 opened
 check-scan-fault: place

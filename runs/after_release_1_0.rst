@@ -3,7 +3,8 @@ After release 1.0
 
 Release 1.0 is ``5e1344e`` (Release 1.0). The commits after it build no new
 layout. They record the release run's figures, change how make decides that
-a flow stage is out of date, and run one post-route step in CI. No flow
+a flow stage is out of date, run one post-route step in CI, and add a test
+that reroutes a routed database in a session of its own. No flow
 step's behaviour changes: ``d57c506`` moves one procedure of the post-route
 stage into a file of its own, unchanged, and every other change is to make
 files, tests and documents.
@@ -131,6 +132,52 @@ a register with less free room near it could end out of reach, and the
 floorplan check on the routed database would then fail. This stays listed
 as a weakness.
 
+Rerouting a routed database loaded from its file
+------------------------------------------------
+
+Sessions that loaded ``a0-10``'s and ``a0-11``'s routed databases from
+their files stopped in detailed routing with DRT-1010 (non-orthogonal
+wires, on nets all over the block; Seventh full pass), so every post-route
+repair has run in the routing stage's own session. Those databases were
+written after an extraction. Since ``f0edc4f`` the stage ends with a
+detailed route after its last extraction. Sessions of 4 threads on the
+routing stage's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Session
+     - Result
+   * - ``a0-11`` (r11), written after an extraction
+     - ``detailed_route`` only
+     - DRT-1010 on ``m_axi_arlen[3]``, a clock pad net, a clock arm net and
+       others; stopped
+   * - ``a0-13`` (r13), written after a detailed route
+     - ``detailed_route`` only
+     - 0 violations after the first iteration (2 min 44 s), wire length
+       3,375,066 um as before
+   * - ``a0-13``
+     - ``tests/reroute_routed_db.tcl``: incremental global route, the wires
+       of 20 signal nets removed, detailed route
+     - ``reroute: 20 nets rerouted, 0 markers`` (47, 13, 27, then 0
+       violations over four iterations; 15 minutes in all)
+   * - ``a0-13``, extracted with the kit's maximum rules and written again
+       (``tests/faults/extract_routed_db.tcl``)
+     - the same test
+     - 127 DRT-1010 errors; the test fails, as it must
+
+So it is the extraction written into the database that detailed routing
+cannot read back, and the routing stage's database, as the flow now writes
+it, can be repaired and rerouted in a session of its own.
+``make reroute-test`` and ``make reroute-test-fault`` run the last two rows
+on the built routed database; they are not in CI, which builds no routed
+database. Both were run on r13's routed database (``make -o route``, with
+the flow's results folder set to r13's, 4 threads): ``reroute-test`` printed
+``reroute: 20 nets rerouted, 0 markers``, and ``reroute-test-fault`` passed,
+its test having stopped with DRT-1010. The post-route repair still runs in the routing stage's
+session; no stand-alone repair stage has been written.
+
 Open
 ----
 
@@ -141,4 +188,6 @@ Open
 - The global router does not keep clock nets to the clock layer range; only
   the tree's trunk and level nets are guided again.
 - The SRAMs have typical-only timing views.
-- A routed database loaded from its file cannot be rerouted (DRT-1010).
+- The post-route repair runs only inside the routing stage's session; a
+  stand-alone repair stage on the saved database has not been written,
+  although the database can now be rerouted in a session of its own.

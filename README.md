@@ -91,7 +91,8 @@ figures of `a0-12` and `b0-7`.
 The commits after `5e1344e` build no new layout and change no flow step's
 behaviour: they record r13's figures, make the flow's stages rerun by
 content (below), and run the post-route step that places hold delay cells
-at macro pin registers in CI, moved unchanged into a file of its own.
+at macro pin registers in CI, moved unchanged into a file of its own; and
+they add a test that reroutes the routed database in a session of its own.
 
 Open, none of them a target miss:
 - The clock gates' own clock inputs see up to 0.249 ns at tt_025C_1v80 in
@@ -107,9 +108,12 @@ Open, none of them a target miss:
   there the cell ended 9.99 um from its pin, inside the 10 um reach by
   0.01 um, two rows from its register (doc/physical.rst, Registers at macro
   pins).
-- A routed database loaded from its file cannot be rerouted by the flow's
-  detailed router (DRT-1010), so a post-route repair runs in the routing
-  stage's own session.
+- The post-route repair runs only inside the routing stage's session. A
+  session that loads the routed database from its file can now reroute it
+  (`make reroute-test`, 20 nets, 0 markers on `a0-13`); the DRT-1010 stops
+  of earlier runs came from databases written after an extraction, which
+  `make reroute-test-fault` shows (runs, After release 1.0). A stand-alone
+  repair stage has not been written.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
@@ -137,6 +141,7 @@ reruns nothing.
 | `make bench`, `make mutants` | the testbench, and the testbench with mutants, under sign-off |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make place`, `make cts`, `make route`, `make finish` | the flow up to placement, the clock trees, routing, and fill with GDS, under `build/flow` |
+| `make reroute-test`, `make reroute-test-fault` | on the built routed database, outside CI: 20 nets rerouted in a session of its own must leave no marker; on a copy written again after an extraction the test must fail (DRT-1010) |
 | `make handoff` | the A0 hand-off folder `build/handoff/remap`: GDS, abstract LEF with supply pins at the met5 strap ends, netlists with and without supply pins, SPEF and Liberty at each corner, a self-contained SDC for each mode and the pin file, which must equal `handoff/remap_pins.txt`; `make handoff-b0` does the same for B0 |
 | `make b0-finish`, `make b0-signoff-all` and the other `b0-` targets | the B0 outline from A0's stitched netlist to GDS, its checks (floorplan and chains, pin comparison with A0 and its fault run, scan shift, clock report) and `signoff run signoff/remap_b0.toml`, each on its own |
 | `make cases` | regenerate `tests/cases` from the reference model |
@@ -148,7 +153,7 @@ reruns nothing.
 | `rtl/` | Verilog, one module per file; the top is `remap` |
 | `tb/` | top-level testbench, the slot and position walk unit benches, the four-state bench, the scan shift bench, and the open items |
 | `model/` | reference model, tile codec, list tool, case generator, Murphi models |
-| `tests/` | generated bench cases, the faults that the project's checks must catch, the test of the flow's input copy and the run of the delay cell step on the placed database |
+| `tests/` | generated bench cases, the faults that the project's checks must catch, the test of the flow's input copy, the run of the delay cell step on the placed database and the reroute test of a routed database |
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow |
 | `flow/` | flow settings and Tcl scripts for each stage |
 | `scripts/` | run-time macro views, the floorplan and chain check, the clock report, the hand-off views |

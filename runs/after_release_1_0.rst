@@ -102,6 +102,21 @@ with a new date; a copy whose source is gone is removed; the counts that the
 script prints). Its fault run gives it a copy of the script that writes
 every file, and the test must fail; it fails on the dates and the counts.
 
+Run ``eq``, ``make cts FLOW_CORES=7`` in a clean clone of ``ab869ec``
+(the copy, and the moved post-route procedure) with an empty home folder,
+gave stage logs from synthesis through the clock tree that equal release
+run r13's at the same thread count once paths and run times are taken out:
+the same global placement (HPWL 2,222,688,155 at iteration 388), the same
+detailed placement (2,363,095.0 to 2,362,099.2 um) and the same clock tree
+(65 gates, 2,559 clones, 51 taps, 354 arms, 19 arm repeaters). The global route stage that followed in the same clone
+(the flow's ``do-5_1_grt`` on the copy's configuration, 7 threads) gave a
+log equal to r13's in the same way. The
+databases' checksums differ, since a database holds its source files'
+paths, which now lie in the copy; r12's and r13's synthesis databases,
+from the same RTL in clones in different folders, differ in the same way. Detailed routing and the later stages were not run
+from ``ab869ec``; its CI run (``.ci/run`` in a clean clone, empty home
+folder) gave 19 passed, 0 failed.
+
 The first make in a build folder without the copy writes every file of it,
 so a build folder from before ``109adeb`` is rebuilt once. The results of
 the stages are still compared by date among themselves, and the tools and

@@ -252,3 +252,13 @@ SRAM macros' typical-only timing view and are estimates.
      - sign-off: 0 (both)
      - 742,506 (A0); 734,613 (B0)
      - After release 1.0
+   * - ``eq``
+     - ``ab869ec``
+     - clean clone, empty home folder, ``make cts FLOW_CORES=7`` and the flow's global route stage: every stage log from synthesis through global routing equals r13's once paths and run times are taken out
+     - 
+     - 
+     - 
+     - as r13
+     - 
+     - as r13
+     - After release 1.0

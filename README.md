@@ -93,6 +93,9 @@ behaviour: they record r13's figures, make the flow's stages rerun by
 content (below), and run the post-route step that places hold delay cells
 at macro pin registers in CI, moved unchanged into a file of its own; and
 they add a test that reroutes the routed database in a session of its own.
+Built from a clean clone of `ab869ec` at 7 threads (run `eq`), every stage
+log from synthesis through global routing equals r13's once paths and run
+times are taken out; the later stages were not rebuilt.
 
 Open, none of them a target miss:
 - The clock gates' own clock inputs see up to 0.249 ns at tt_025C_1v80 in

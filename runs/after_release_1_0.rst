@@ -2,13 +2,13 @@ After release 1.0
 =================
 
 Release 1.0 is ``5e1344e``, and its run is recorded in Release 1.0. The
-commits after it build no new layout. They record the release run's figures, change how make decides that
-a flow stage is out of date, run one post-route step in CI, and add a test
-that reroutes a routed database in a session of its own. No flow
-step's behaviour changes: ``d57c506`` moves one procedure of the post-route
-stage into a file of its own, unchanged, and every other change is to the
-make files, a new script that keeps the flow's input copy, tests and
-documents.
+commits after it build no new layout. They record the release run's figures,
+change how make decides that a flow stage is out of date, run one post-route
+step in CI, and add a test that reroutes a routed database in a session of
+its own. No flow step's behaviour changes: ``d57c506`` moves one procedure
+of the post-route stage into a file of its own, unchanged, and every other
+change is to the make files, a new script that keeps the flow's input copy,
+tests and documents.
 
 Figures recorded from the release run
 -------------------------------------

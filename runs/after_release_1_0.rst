@@ -4,11 +4,12 @@ After release 1.0
 Release 1.0 is ``5e1344e``, and its run is recorded in Release 1.0. The
 commits after it build no new layout. They record the release run's figures,
 change how make decides that a flow stage is out of date, run one post-route
-step in CI, and add a test that reroutes a routed database in a session of
-its own. No flow step's behaviour changes: ``d57c506`` moves one procedure
-of the post-route stage into a file of its own, unchanged, and every other
-change is to the make files, a new script that keeps the flow's input copy,
-tests and documents.
+step in CI, add a test that reroutes a routed database in a session of its
+own, and list the pin files under sign-off's rebuilt check. No flow step's
+behaviour changes: ``d57c506`` moves one procedure of the post-route stage
+into a file of its own, unchanged, and every other change is to the make
+files, a new script that keeps the flow's input copy, tests, the sign-off
+configurations and documents.
 
 Figures recorded from the release run
 -------------------------------------
@@ -193,6 +194,20 @@ the flow's results folder set to r13's, 4 threads): ``reroute-test`` printed
 ``reroute: 20 nets rerouted, 0 markers``, and ``reroute-test-fault`` passed,
 its test having stopped with DRT-1010. The post-route repair still runs in the routing stage's
 session; no stand-alone repair stage has been written.
+
+Pin files under sign-off's rebuilt check
+----------------------------------------
+
+``make handoff`` and ``make handoff-b0`` fail when a rebuilt pin file
+differs from the committed one, but sign-off's own ``rebuilt`` check had
+nothing to compare and was not applicable in r13. Both configurations now
+list the committed pin file of their outline under ``[[rebuilt]]``, against
+the one that the hand-off step builds, which ``make signoff`` runs before
+each sign-off run. ``signoff run signoff/remap.toml --only lock,rebuilt``
+and the same for ``remap_b0``, in a clone beside the main checkout on r13's
+build folder, passed (``rebuilt 1 of 1 items passed`` each), and
+``signoff run signoff/remap.toml --early`` on r13's placed database still
+passed its five checks. No full sign-off has run with the new entries.
 
 Open
 ----

@@ -20,3 +20,9 @@ max = 6540742
 [[goal]]
 figure = "die_width_um"
 max = 3410.9
+
+# the hand-off's pin file, as committed, equals the one that make handoff
+# builds from the routed database
+[[rebuilt]]
+committed = "handoff/remap_b0_pins.txt"
+built = "build/handoff/remap_b0/remap_b0_pins.txt"

@@ -93,6 +93,10 @@ behaviour: they record r13's figures, make the flow's stages rerun by
 content (below), and run the post-route step that places hold delay cells
 at macro pin registers in CI, moved unchanged into a file of its own; and
 they add a test that reroutes the routed database in a session of its own.
+Both sign-off configurations now also name the committed pin files under
+`[[rebuilt]]`, so that sign-off itself compares them with the ones that
+`make handoff` builds; `signoff run --only lock,rebuilt` on r13's build
+passes for both outlines (in r13's own runs `rebuilt` was not applicable).
 Built from a clean clone of `ab869ec` at 7 threads (run `eq`), every stage
 log from synthesis through global routing equals r13's once paths and run
 times are taken out; the later stages were not rebuilt.

@@ -23,7 +23,7 @@ and a ``logs`` folder with the tools' logs.
 File                           Contents
 =============================  ======================================================================
 ``NAME.gds``                   layout, with the SRAM macros' layout merged in
-``NAME.lef``                   abstract: outline, pins, antenna areas, obstructions
+``NAME.lef``                   abstract: outline, pins, antenna figures, obstructions
 ``NAME.v``, ``NAME_pg.v``      netlist without and with the supply pins ``VDD`` and ``VSS``
 ``NAME_pins.txt``              pin file
 ``NAME_CORNER.spef``           parasitics at each corner
@@ -40,12 +40,8 @@ every occupied layer, nwell to met5, over the whole outline. Three changes are
 made to it by ``scripts/handoff.tcl``. The supply pins are cut down to the ends
 of the met5 straps (see `Supply`_). The met5 obstruction is opened over the
 west and east margins and the end pins, so that the chip's straps can reach
-them. Each signal pin gets the gate area (``ANTENNAGATEAREA``) and diffusion
-area (``ANTENNADIFFAREA``) of the kit's cells on its net, since the abstract
-states none. ``m_axi_arlen[7:4]`` are driven by tie cells, for which the kit
-gives no diffusion area, and carry no antenna figures. No partial metal area
-is given, so the chip's antenna check does not see the wire inside the block
-between a pin and its gate or driver.
+them. Each signal pin gets the antenna figures of its net inside the block
+(see `Antenna figures`_), since the abstract states none.
 
 Outlines and pins
 -----------------
@@ -93,6 +89,86 @@ Column   Contents
 ``make handoff`` rebuilds each outline's pin file from its routed database and
 fails when it differs from the committed file in any line or in the order of
 the pins.
+
+Antenna figures
+---------------
+
+The chip's antenna check sees only the chip's own wire up to a pin of the
+abstract, unless the pin states what lies behind it. Every signal pin of
+``NAME.lef`` therefore carries these statements of LEF 5.8, in um2:
+
+====================================  ======================  ===========================================================
+Statement                             Layers                  Value
+====================================  ======================  ===========================================================
+``ANTENNAPARTIALMETALAREA``           met1 to met4, each      top area of the pin's net on that layer, pin shape excluded
+``ANTENNAPARTIALMETALSIDEAREA``       met1 to met4, each      side wall area of the same metal
+``ANTENNAPARTIALCUTAREA``             mcon, via, via2, via3   area of the net's cuts on that layer
+``ANTENNAGATEAREA``                   none                    gate area of the cell pins on the net
+``ANTENNADIFFAREA``                   none                    diffusion area of the cell pins on the net
+====================================  ======================  ===========================================================
+
+Every layer is stated, with 0 where the net has no shape. The gate and
+diffusion areas are left out where they are 0. ``m_axi_arlen[7:4]`` are
+driven by tie cells, for which the kit gives neither, so they carry the
+partial areas only.
+
+``scripts/handoff.tcl`` finds each port's net in the routed database by its
+port, and takes every wire segment and every via of that net, which runs from
+the pin to the cell pins that it reaches. The shapes of one layer are merged,
+so that overlaps at via enclosures and segment ends count once. The pin's
+own shape is left out of the partial metal areas because the chip's check
+adds a pin's geometry itself (LEF/DEF Language Reference, Calculating and
+Fixing Process Antenna Violations). The side wall area is the outline length
+of the merged metal times the layer's thickness in the kit's tech LEF
+(0.35 um on met1 and met2, 0.8 um on met3 and met4). The li1 enclosures of
+the mcon cuts lie within the cells' own pins and are not stated. The gate and
+diffusion areas are the sums of the kit's ``ANTENNAGATEAREA`` and
+``ANTENNADIFFAREA`` of every cell pin on the net. On an input this is the
+gate of the one buffer or hold delay cell that the pin reaches and, where
+routing placed one, the diffusion of an antenna diode. On an output it is the
+diffusion of the driving buffer. Every cell pin on the net is counted
+whatever its direction, because all of them share the chip's wire.
+
+The kit's metal rules are side wall ratios (``ANTENNADIFFSIDEAREARATIO`` on
+every metal layer) and its cut rules are area ratios. The chip's check of a
+metal layer must therefore add the pin's ``ANTENNAPARTIALMETALSIDEAREA`` of
+that layer to the side wall area of the chip's own wire there, and the check
+of a cut layer must add ``ANTENNAPARTIALCUTAREA`` to the chip's cuts. It must
+count the pin's ``ANTENNAGATEAREA`` with the gates and its ``ANTENNADIFFAREA``
+with the diffusion of the chip's net. ``ANTENNAPARTIALMETALAREA`` is given
+for a check with area rules. A check that reads only a pin's gate and
+diffusion areas leaves the block's wire out and can pass a net that fails.
+No chip-level antenna check has been run on the abstract here. Note also
+that the OpenROAD in use gives a pin's partial areas to Tcl only as LEF text
+(``odb::write_macro_lef``), so a check of the chip in OpenROAD should first be
+shown to use them.
+
+``make handoff``, ``make handoff-b0`` and ``make handoff-antenna`` read each
+abstract alone into a fresh OpenROAD session with the tech LEF, write the
+library back through OpenROAD's LEF writer and compare every pin's
+statements with the figures of the routed database. They fail when a signal
+pin lacks a statement, states one twice or differs by more than 0.0001 um2
+(or 10 ppm, for the writer's six digits). ``make handoff-antenna-fault`` runs the same check on a copy of the
+abstract without the antenna statements of ``m_axi_rdata[0]``, which must
+fail.
+
+Written by these scripts from the routed databases of the release run
+``r13`` (runs, Release 1.0; ``a0-13`` and ``b0-8``, commit ``5e1344e``), the
+abstracts give these largest partial metal areas over the layers:
+
+=======================================  =========================================  =========================================
+Pins                                     A0                                         B0
+=======================================  =========================================  =========================================
+outputs                                  178.41 um2 on met4 (``cmd_done``)          256.14 um2 on met4 (``scan_out[8]``)
+inputs with an antenna diode             32.57 um2 on met4 (``m_axi_rdata[29]``)    30.44 um2 on met3 (``m_axi_rdata[0]``, ``[7]``)
+inputs without                           28.90 um2 on met2 (``scan_en``)            24.44 um2 on met2 (``scan_in[7]``)
+=======================================  =========================================  =========================================
+
+Their side wall areas are 952.02 and 1,366.54 um2 for the two outputs. Of
+the 118 inputs, 6 in A0 and 24 in B0 have an antenna diode on their net.
+Every output apart from ``m_axi_arlen[7:4]`` is driven by a buffer, whose
+diffusion (at least 0.891 um2 in A0 and 0.4455 um2 in B0) protects the
+chip's wire as well.
 
 Supply
 ------

@@ -20,7 +20,7 @@ HANDOFF_SPEF = $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_OUTPUT)_$(corner).spe
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUTPUT)_$(mode).sdc)
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_OUTPUT)_$(mode)_$(corner).lib))
 
-.PHONY: handoff handoff-b0 handoff-views handoff-spef handoff-pins-fault handoff-sdc-fault
+.PHONY: handoff handoff-b0 handoff-views handoff-spef handoff-pins-fault handoff-sdc-fault handoff-antenna handoff-antenna-fault
 
 # the SPEF of each corner alone, which the clock report reads
 handoff-spef: $(HANDOFF_SPEF)
@@ -32,12 +32,13 @@ handoff: $(if $(filter command line,$(origin HANDOFF_RESULTS)),,finish)
 handoff-b0:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=remap_b0 HANDOFF_VARIANT=b0
 
-# the SDC checks and the pin file comparison run on every call
+# the SDC checks, the antenna read-back and the pin file comparison run on every call
 handoff-views: $(HANDOFF_OUTPUT).gds $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS)
 	status=0; for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_MODE=$$mode HANDOFF_STEP=check $(HANDOFF_ENV) \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/sdc_$${mode}_check.txt scripts/handoff_sdc.tcl || status=1; \
 	done; \
+	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/antenna_check.txt scripts/handoff_antenna.tcl || status=1; \
 	tclsh scripts/handoff_pins.tcl $(HANDOFF_OUTPUT)_pins.txt $(HANDOFF_PINS) > $(HANDOFF_LOGS)/pins_check.txt || status=1; \
 	cat $(HANDOFF_LOGS)/pins_check.txt; \
 	tclsh scripts/handoff_readme.tcl $(HANDOFF_DIR) $(HANDOFF_NAME) $(HANDOFF_RESULTS); \
@@ -47,7 +48,7 @@ $(HANDOFF_OUTPUT).gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF_LOGS)
 	cp $< $@
 
-$(HANDOFF_LAYOUT) &: $(HANDOFF_DB) $(SRC)/scripts/handoff.tcl
+$(HANDOFF_LAYOUT) &: $(HANDOFF_DB) $(SRC)/scripts/handoff.tcl $(SRC)/scripts/pin_antenna.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/layout.log scripts/handoff.tcl
 
@@ -78,3 +79,14 @@ handoff-sdc-fault: $(HANDOFF_OUTPUT)_func.sdc
 	! HANDOFF_MODE=func HANDOFF_STEP=check HANDOFF_SDC=$(HANDOFF_LOGS)/fault_func.sdc $(HANDOFF_ENV) \
 	  $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/sdc_fault.txt scripts/handoff_sdc.tcl
 	grep "^FAIL  slacks" $(HANDOFF_LOGS)/sdc_fault.txt
+
+# the abstract's antenna figures read back alone and held to the routed database
+handoff-antenna: $(HANDOFF_OUTPUT).lef $(SRC)/scripts/handoff_antenna.tcl
+	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/antenna_check.txt scripts/handoff_antenna.tcl
+
+# the antenna read-back must fail on a copy of the abstract without the antenna statements of m_axi_rdata[0]
+handoff-antenna-fault: $(HANDOFF_OUTPUT).lef $(SRC)/scripts/handoff_antenna.tcl
+	tclsh tests/faults/drop_pin_antenna.tcl $(HANDOFF_OUTPUT).lef $(HANDOFF_LOGS)/fault_antenna.lef
+	! HANDOFF_LEF=$(HANDOFF_LOGS)/fault_antenna.lef $(HANDOFF_ENV) \
+	  $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/antenna_fault.txt scripts/handoff_antenna.tcl
+	grep "^FAIL  m_axi_rdata\[0\]: no ANTENNAPARTIALMETALAREA met1" $(HANDOFF_LOGS)/antenna_fault.txt

@@ -9,7 +9,7 @@ if {$folder eq "" || $name eq "" || $results eq ""} {
 
 set descriptions [list \
   $name.gds "layout, a copy of 6_final.gds" \
-  $name.lef "abstract: outline, signal pins with antenna areas, supply pins at the met5 strap ends, obstructions" \
+  $name.lef "abstract: outline, signal pins with antenna figures, supply pins at the met5 strap ends, obstructions" \
   $name.v "netlist without supply pins" \
   ${name}_pg.v "netlist with supply pins" \
   ${name}_pins.txt "pin file" \
@@ -35,7 +35,7 @@ foreach {file text} $descriptions {
 }
 
 set checks {}
-foreach log [list sdc_func_check.txt sdc_shift_check.txt pins_check.txt] {
+foreach log [list sdc_func_check.txt sdc_shift_check.txt antenna_check.txt pins_check.txt] {
   set path [file join $folder logs $log]
   if {![file exists $path]} {
     lappend checks "FAIL  no $log"

@@ -1,11 +1,16 @@
 include = ["signoff/remap.limits.toml", "signoff/remap_b0_power.toml", "signoff/remap_common.toml"]
-design = "build/eco/design.json"
+design = "build/eco/design_$eco_rtl.json"
 patience = 4
 
 # The B0 ECO: at most two AXI read bursts outstanding (eco/b0_two_bursts.patch).
 # The patched copy of the RTL is synthesized only as the reference for
 # equivalence; the layout is B0's routed database with the ECO of
 # eco/b0_two_bursts.tcl.
+
+# -D eco_rtl=released puts the released RTL under the patched bench
+[vars]
+eco_rtl = "patched"
+
 [files]
 synth = "build/flow/results/sky130hd/remap/b0_eco_ref/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/remap/b0_eco/6_final.odb"

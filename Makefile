@@ -16,7 +16,7 @@ $(if $(filter mirror:,$(firstword $(MIRROR_LINE))),,$(error flow/mirror.py faile
 
 .PHONY: ci mirror-test mirror-test-fault signoff signoff-steps-remap signoff-steps-remap_b0 signoff-all lint model-test cases cases-check bench coverage mutants unit-slots four-state four-state-fault clean
 
-CI_STEPS := lint mirror-test mirror-test-fault model-test cases-check unit-slots unit-interp unit-interp-fault four-state four-state-fault coverage mutants eco-bench eco-bench-released eco-src-fault place check-floorplan-fault check-floorplan-delay-cell check-scan-fault scan-shift scan-shift-fault early
+CI_STEPS := lint mirror-test mirror-test-fault model-test cases-check unit-slots unit-interp unit-interp-fault four-state four-state-fault coverage mutants eco-bench eco-bench-released eco-src-fault place check-floorplan-fault check-floorplan-delay-cell check-floorplan-delay-cell-fault check-scan-fault scan-shift scan-shift-fault early
 
 ci:
 	@passed=0; failed=0; \

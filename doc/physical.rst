@@ -162,20 +162,32 @@ delay cell within the group's reach of the pin, and lists the pins driven
 through a delay cell. Its fault run puts a delay cell 40 um from a bank's
 ``addr1[0]`` and must fail.
 
-A delay cell that the hold repair adds at such a pin starts at its
-register's place (``flow/macro_pin_delay_cells.tcl``), and the
-legalization sets it beside the register. No routed run has added such a
-cell since this step was written. ``make check-floorplan-delay-cell``, a CI
-step, runs the step on the placed database with the fault run's delay cell
-and legalizes as the repair does; the floorplan check must then pass. On
-the placed database of run r13's A0 the cell moved from 37.6 um to
-9.99 um from bank 5's ``addr1[0]``, inside the 10 um reach by 0.01 um.
-The register's row is the first above the pin, and its three spare sites on
-each side are too narrow for the ``dlygate4sd3_1`` (eight sites), so the
-legalizer put the cell two rows higher, at x = 1,502.36 um against the pin's
-1,511.50 um. A delay cell at a register with less free room near it could
-end out of reach, and the floorplan check on the routed database would then
-fail.
+A delay cell that the hold repair adds at such a pin is placed beside its
+register by ``flow/macro_pin_delay_cells.tcl`` before the repair's
+legalization. The cell takes the free run of sites, in the register's row or
+the row above or below and at most the reach beyond either end of the
+register, at which its output lies nearest the macro pin, and of equal runs
+the one nearest the register's output. It takes the row's orientation,
+because the legalizer turns every cell back to it. The register and the
+other cells keep their places, and the legalizer need not move the cell.
+Only where no such run is free does the cell start at the register's place,
+for the legalizer to find it room, and the floorplan check on the routed
+database then holds it to the reach. No routed run has added such a cell
+since this step was written.
+
+``make check-floorplan-delay-cell``, a CI step, runs the step on the placed
+database with the fault run's delay cell and legalizes as the repair does.
+The cell must end in its register's row or the next, within 5 um of the
+register, with its output within 8 um of the pin. The 2 um left of the reach
+let a later legalization, such as the one that puts the pin registers back
+after repair, shift the cell by a few sites and keep it in reach. The
+floorplan check must then pass. On the placed database of run r13's A0 the
+cell ends in the register's row, on the pin's side and past the tap cell
+beside the register, 6.75 um from bank 5's ``addr1[0]`` and 2.76 um from
+the register, and the legalizer does not move it. Started at the register's
+place instead, the cell was put two rows higher by the legalizer, 9.99 um
+from the pin. ``make check-floorplan-delay-cell-fault`` runs the test that
+way, and it must fail.
 
 Scan chains
 -----------

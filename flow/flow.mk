@@ -11,7 +11,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CON
             VIEWS_DIR=$(CURDIR)/build/views WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 FLOW_OPENROAD = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) openroad -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: views synth floorplan place cts route finish check-floorplan check-floorplan-fault check-floorplan-delay-cell reroute-test reroute-test-fault check-scan-fault scan-shift scan-shift-fault \
+.PHONY: views synth floorplan place cts route finish check-floorplan check-floorplan-fault check-floorplan-delay-cell check-floorplan-delay-cell-fault reroute-test reroute-test-fault check-scan-fault scan-shift scan-shift-fault \
         clock-report clock-report-fault picture early
 
 views: $(FLOW_VIEWS)
@@ -55,17 +55,28 @@ check-floorplan-fault: place
 	-CHECK_DB=$(FLOW_WORK)/fault_delay_cell.odb $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/floorplan_check_delay_fault.txt scripts/check_floorplan.tcl
 	grep -q "^FAIL  .* address and select registers within 10 um .*fault_delay_cell" $(FLOW_REPORTS)/floorplan_check_delay_fault.txt
 
-# The post-route repair's placement of a new delay cell at a macro pin
+# The post-route repair's placement of a new delay cell beside its macro pin
 # register (flow/macro_pin_delay_cells.tcl), run on the placed database with
-# the fault run's delay cell 40 um from its pin: the check must pass on the
+# the fault run's delay cell 40 um from its pin: the cell must end beside the
+# register with 2 um of the reach left, and the check must pass on the
 # result, with that pin driven through the delay cell.
 check-floorplan-delay-cell: place
 	SOURCE_DB=$(FLOW_RESULTS)/3_place.odb TARGET_DB=$(FLOW_WORK)/far_delay_cell.odb \
 	  openroad -no_splash -exit tests/faults/far_delay_cell.tcl
 	SOURCE_DB=$(FLOW_WORK)/far_delay_cell.odb TARGET_DB=$(FLOW_WORK)/delay_cell_placed.odb \
 	  $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/delay_cell_placed.txt tests/macro_pin_delay_cell.tcl
+	grep -q "^pass  delay cell beside its register" $(FLOW_REPORTS)/delay_cell_placed.txt
 	CHECK_DB=$(FLOW_WORK)/delay_cell_placed.odb $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/floorplan_check_delay_placed.txt scripts/check_floorplan.tcl
 	grep -q "^note  1 macro address and select pins driven through a delay cell" $(FLOW_REPORTS)/floorplan_check_delay_placed.txt
+
+# the same test must fail with the cell started at its register's place and
+# left to the legalizer
+check-floorplan-delay-cell-fault: place
+	SOURCE_DB=$(FLOW_RESULTS)/3_place.odb TARGET_DB=$(FLOW_WORK)/far_delay_cell.odb \
+	  openroad -no_splash -exit tests/faults/far_delay_cell.tcl
+	! SOURCE_DB=$(FLOW_WORK)/far_delay_cell.odb TARGET_DB=$(FLOW_WORK)/delay_cell_fault.odb DELAY_CELL_SCRIPT=tests/faults/delay_cell_at_register.tcl \
+	  $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/delay_cell_fault.txt tests/macro_pin_delay_cell.tcl
+	grep -q "^FAIL  delay cell beside its register" $(FLOW_REPORTS)/delay_cell_fault.txt
 
 # Reroutes 20 signal nets of the routed database in a session of its own,
 # as a post-route repair outside the routing stage would

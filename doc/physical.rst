@@ -167,27 +167,32 @@ register by ``flow/macro_pin_delay_cells.tcl`` before the repair's
 legalization. The cell takes the free run of sites, in the register's row or
 the row above or below and at most the reach beyond either end of the
 register, at which its output lies nearest the macro pin, and of equal runs
-the one nearest the register's output. It takes the row's orientation,
-because the legalizer turns every cell back to it. The register and the
-other cells keep their places, and the legalizer need not move the cell.
-Only where no such run is free does the cell start at the register's place,
-for the legalizer to find it room, and the floorplan check on the routed
-database then holds it to the reach. No routed run has added such a cell
-since this step was written.
+the one nearest the register's output. Where those rows leave the output
+less than 2 um inside the reach, rows up to three away are searched as well.
+The cell takes the row's orientation, because the legalizer turns every
+cell back to it. The register and the other cells keep their places, and
+the legalizer need not move the cell. Only where no such run is free does
+the cell start at the register's place, for the legalizer to find it room.
+Where the pin registers stand in a column along a macro's side edge, with
+three spare sites each, no free run of eight sites may lie within the reach,
+and the cell can then end out of reach. The floorplan check on the routed
+database holds it to the reach. No routed run has added such a cell since
+this step was written.
 
 ``make check-floorplan-delay-cell``, a CI step, runs the step on the placed
 database with the fault run's delay cell and legalizes as the repair does.
-The cell must end in its register's row or the next, within 5 um of the
-register, with its output within 8 um of the pin. The 2 um left of the reach
-let a later legalization, such as the one that puts the pin registers back
-after repair, shift the cell by a few sites and keep it in reach. The
-floorplan check must then pass. On the placed database of run r13's A0 the
-cell ends in the register's row, on the pin's side and past the tap cell
-beside the register, 6.75 um from bank 5's ``addr1[0]`` and 2.76 um from
-the register, and the legalizer does not move it. Started at the register's
-place instead, the cell was put two rows higher by the legalizer, 9.99 um
-from the pin. ``make check-floorplan-delay-cell-fault`` runs the test that
-way, and it must fail.
+The cell, at a pin with room beside its register, must end in the register's
+row or the next, within 5 um of the register, with its output within 8 um of
+the pin. The 2 um left of the reach let a later legalization, such as the
+one that puts the pin registers back after repair, shift the cell by a few
+sites and keep it in reach. The floorplan check must then pass. On the
+placed database of run r13's A0 the cell ends in the register's row, on the
+pin's side and past the tap cell beside the register, 6.75 um from bank 5's
+``addr1[0]`` and 2.76 um from the register, and the legalizer does not move
+it. Started at the register's place instead, the cell was put two rows
+higher by the legalizer, 9.99 um from the pin.
+``make check-floorplan-delay-cell-fault`` runs the test that way, and it
+must fail.
 
 Scan chains
 -----------

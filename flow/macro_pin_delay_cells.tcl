@@ -55,14 +55,15 @@ proc eco_place_macro_pin_delay_cells {masters} {
 }
 
 # The cell goes to the free run of sites, in the register's row or the row
-# above or below and within the reach of either end of the register, where
-# its output lies nearest the macro pin, and of such runs to the one nearest
-# the register's output. That puts it beside the register on the pin's side,
-# and the legalizer that follows has nothing to move. The cell takes its
-# row's orientation, because the legalizer turns every cell back to it.
-# Without a free run it starts at the register's place, and the legalizer
-# finds it room. Cells that are still to be placed (pending) take no sites.
-# Returns x, y and orientation.
+# above or below and within the reach beyond either end of the register,
+# where its output lies nearest the macro pin, and of such runs to the one
+# nearest the register's output. That puts it beside the register on the
+# pin's side, and the legalizer that follows need not move it. Where those
+# rows leave the output less than 2 um inside the reach, rows up to three
+# away are searched too. The cell takes its row's orientation, because the
+# legalizer turns every cell back to it. Without a free run it starts at the
+# register's place, and the legalizer finds it room. Cells that are still to
+# be placed (pending) take no sites. Returns x, y and orientation.
 proc eco_delay_cell_spot {cell register register_net macro_iterm pending} {
   set block [remap::block]
   foreach other [$register getITerms] {
@@ -83,45 +84,48 @@ proc eco_delay_cell_spot {cell register register_net macro_iterm pending} {
   set high [expr {[$box xMax] + $reach}]
   set height [expr {[$box yMax] - [$box yMin]}]
 
-  # cells in the three rows
+  # cells in the seven rows
   set taken {}
   foreach inst [$block getInsts] {
     if {$inst in $pending || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
     set other [$inst getBBox]
     if {[$other xMax] <= $low || [$other xMin] >= $high} continue
-    if {[$other yMax] <= [$box yMin] - $height || [$other yMin] >= [$box yMax] + $height} continue
+    if {[$other yMax] <= [$box yMin] - 3 * $height || [$other yMin] >= [$box yMax] + 3 * $height} continue
     lappend taken [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
   }
 
   set best [list {*}[$register getLocation] [$cell getOrient]]
   set best_distance ""
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {abs([$row_box yMin] - [$box yMin]) > $height} continue
-    set site [[$row getSite] getWidth]
-    set first [expr {max([$row_box xMin], $low)}]
-    set first [expr {[$row_box xMin] + ($first - [$row_box xMin] + $site - 1) / $site * $site}]
-    set last [expr {min([$row_box xMax], $high) - $width}]
-    for {set x $first} {$x <= $last} {incr x $site} {
-      set free 1
-      foreach other $taken {
-        lassign $other x0 y0 x1 y1
-        if {$x1 > $x && $x0 < $x + $width && $y1 > [$row_box yMin] && $y0 < [$row_box yMax]} {
-          set free 0
-          break
+  foreach span {1 3} {
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {abs([$row_box yMin] - [$box yMin]) > $span * $height} continue
+      set site [[$row getSite] getWidth]
+      set first [expr {max([$row_box xMin], $low)}]
+      set first [expr {[$row_box xMin] + ($first - [$row_box xMin] + $site - 1) / $site * $site}]
+      set last [expr {min([$row_box xMax], $high) - $width}]
+      for {set x $first} {$x <= $last} {incr x $site} {
+        set free 1
+        foreach other $taken {
+          lassign $other x0 y0 x1 y1
+          if {$x1 > $x && $x0 < $x + $width && $y1 > [$row_box yMin] && $y0 < [$row_box yMax]} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        $cell setOrient [$row getOrient]
+        $cell setLocation $x [$row_box yMin]
+        set distance [remap::box_gap [remap::pin_box $cell $cell_output] $pin]
+        set wire [remap::box_gap $output [remap::pin_box $cell A]]
+        if {$best_distance eq "" || $distance < $best_distance || ($distance == $best_distance && $wire < $best_wire)} {
+          set best [list $x [$row_box yMin] [$row getOrient]]
+          set best_distance $distance
+          set best_wire $wire
         }
       }
-      if {!$free} continue
-      $cell setOrient [$row getOrient]
-      $cell setLocation $x [$row_box yMin]
-      set distance [remap::box_gap [remap::pin_box $cell $cell_output] $pin]
-      set wire [remap::box_gap $output [remap::pin_box $cell A]]
-      if {$best_distance eq "" || $distance < $best_distance || ($distance == $best_distance && $wire < $best_wire)} {
-        set best [list $x [$row_box yMin] [$row getOrient]]
-        set best_distance $distance
-        set best_wire $wire
-      }
     }
+    if {$best_distance ne "" && $best_distance <= $reach - [remap::dbu 2.0]} break
   }
   return $best
 }

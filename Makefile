@@ -11,12 +11,12 @@ BUILD := build
 # fresh checkout only gives the files new dates. The copy is brought up to
 # date each time make reads this file, before any date is compared.
 SRC := $(BUILD)/src
-MIRROR_LINE := $(shell $(PYTHON) flow/mirror.py . $(SRC) rtl constraints flow scripts 2>&1 | tail -n 1)
+MIRROR_LINE := $(shell $(PYTHON) flow/mirror.py . $(SRC) rtl constraints flow scripts eco 2>&1 | tail -n 1)
 $(if $(filter mirror:,$(firstword $(MIRROR_LINE))),,$(error flow/mirror.py failed: $(MIRROR_LINE)))
 
-.PHONY: ci mirror-test mirror-test-fault signoff signoff-steps-remap signoff-steps-remap_b0 signoff-all lint model-test cases cases-check bench coverage mutants unit-slots four-state four-state-fault clean
+.PHONY: ci mirror-test mirror-test-fault signoff signoff-steps-remap signoff-steps-remap_b0 signoff-steps-remap_b0_eco signoff-all lint model-test cases cases-check bench coverage mutants unit-slots four-state four-state-fault clean
 
-CI_STEPS := lint mirror-test mirror-test-fault model-test cases-check unit-slots unit-interp unit-interp-fault four-state four-state-fault coverage mutants eco-bench eco-bench-released eco-src-fault place check-floorplan-fault check-floorplan-delay-cell check-floorplan-delay-cell-fault check-scan-fault scan-shift scan-shift-fault early
+CI_STEPS := lint mirror-test mirror-test-fault model-test cases-check unit-slots unit-interp unit-interp-fault four-state four-state-fault coverage mutants eco-bench eco-bench-released eco-src-fault place check-floorplan-fault check-floorplan-delay-cell check-floorplan-delay-cell-fault eco-rewire-test eco-rewire-test-fault check-scan-fault scan-shift scan-shift-fault early
 
 ci:
 	@passed=0; failed=0; \
@@ -40,28 +40,34 @@ mirror-test-fault:
 	cat $(BUILD)/mirror_fault/test.log
 	grep -q "^FAIL  dates: rewritten although unchanged" $(BUILD)/mirror_fault/test.log
 
-# Everything from the sources to GDS for both outlines, the project's own
-# checks and every sign-off check in both modes at all corners. B0 starts from
-# A0's placed netlist, so the two outlines are laid out side by side once A0
-# is placed, and their checks run side by side once both are routed. The run
-# ends with one line of result for each outline.
-SIGNOFF_STEPS := check-final scan-shift-final four-state clock-report clock-report-fault handoff handoff-pins-fault handoff-sdc-fault signoff-all
+# Everything from the sources to GDS for both outlines and the B0 ECO, the
+# project's own checks and every sign-off check in both modes at all corners.
+# B0 starts from A0's placed netlist, so the two outlines are laid out side by
+# side once A0 is placed. The checks of the three run side by side once A0 and
+# B0 are routed; the ECO's own steps begin with its stage on B0's routed
+# database. The run ends with one line of result for each.
+SIGNOFF_STEPS := check-final scan-shift-final four-state clock-report clock-report-fault handoff handoff-pins-fault handoff-sdc-fault handoff-antenna-fault signoff-all
+SIGNOFF_OUTLINES := remap remap_b0 remap_b0_eco
 
 signoff:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory -j2 finish b0-finish
-	@rm -f $(BUILD)/signoff_steps_remap.txt $(BUILD)/signoff_steps_remap_b0.txt
-	-$(MAKE) --no-print-directory -j2 signoff-steps-remap signoff-steps-remap_b0
-	@status=0; for outline in remap remap_b0; do \
+	@rm -f $(foreach outline,$(SIGNOFF_OUTLINES),$(BUILD)/signoff_steps_$(outline).txt)
+	-$(MAKE) --no-print-directory -j3 $(addprefix signoff-steps-,$(SIGNOFF_OUTLINES))
+	@status=0; for outline in $(SIGNOFF_OUTLINES); do \
 	  if [ -f $(BUILD)/signoff_steps_$$outline.txt ]; then line=$$(cat $(BUILD)/signoff_steps_$$outline.txt); else line="steps did not end"; fi; \
 	  echo "$$outline: $$line"; \
 	  case "$$line" in *" 0 failed") ;; *) status=1 ;; esac; \
 	done; exit $$status
 
 # the steps of one outline, one after another; the result line goes to a file
-signoff-steps-remap signoff-steps-remap_b0: signoff-steps-%:
+OUTLINE_STEPS_remap = $(SIGNOFF_STEPS)
+OUTLINE_STEPS_remap_b0 = $(B0_SIGNOFF_STEPS)
+OUTLINE_STEPS_remap_b0_eco = $(ECO_SIGNOFF_STEPS)
+
+$(addprefix signoff-steps-,$(SIGNOFF_OUTLINES)): signoff-steps-%:
 	@passed=0; failed=0; \
-	for step in $(if $(filter remap,$*),$(SIGNOFF_STEPS),$(B0_SIGNOFF_STEPS)); do \
+	for step in $(OUTLINE_STEPS_$*); do \
 	  echo "=== $*: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $*: $$step"; fi; \
 	done; \
@@ -110,6 +116,7 @@ include model/murphi/murphi.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/b0.mk
+include eco/layout.mk
 include tb/interp/interp.mk
 include eco/source.mk
 

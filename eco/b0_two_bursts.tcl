@@ -1,0 +1,121 @@
+# B0 ECO: at most two AXI read bursts outstanding (eco/b0_two_bursts.patch).
+# Runs on B0's routed database in the flow's environment for the variant
+# b0_eco, once eco/route_changes.tcl has routed the changed nets in a
+# session of its own, and writes the variant's 6_1_fill.odb for the flow's
+# final report and GDS steps.
+source [file join [file dirname [info script]] rewire.tcl]
+
+# Each corner's wires extracted with the kit's rules for it, as in the
+# routing stage: slow with the maximum rules, fast with the minimum.
+proc eco::extract {} {
+  define_process_corner -ext_model_index 0 X
+  set spefs {}
+  foreach {corner rules} [list slow $::env(REMAP_RCX_RULES_SLOW) fast $::env(REMAP_RCX_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    set spef [file join $::env(RESULTS_DIR) eco_$corner.spef]
+    write_spef $spef
+    lappend spefs $corner $spef
+  }
+  foreach {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Setup and hold slack through the given nets' pins, and the worst
+# transition slack on them. Returns {setup hold transition}.
+proc eco::check_nets {nets label} {
+  set setup 1e9
+  set hold 1e9
+  set transition 1e9
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set pin [eco::sta_pin $iterm]
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -verbose -net [get_nets [$net getName]]
+    set report [sta::redirect_string_end]
+    if {![regexp {Slack\s+(-?[0-9.]+)} $report -> slack]} {
+      error "no transition check read for net [$net getName]"
+    }
+    set transition [expr {min($transition, $slack)}]
+  }
+  puts [format "eco %s: through the changed nets, setup %.3f ns, hold %.3f ns, transition slack %.3f ns" \
+    $label $setup $hold $transition]
+  puts [format "eco %s: in the block, worst setup %.3f ns, worst hold %.3f ns, %d transition violations" \
+    $label [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+  return [list $setup $hold $transition]
+}
+
+eco::load_start 1
+set touched [eco::rewire]
+
+# the rewiring alone, for the test on the placed database
+if {[info exists ::env(ECO_REWIRE_ONLY)]} {
+  write_db $::env(ECO_REWIRE_ONLY)
+  exit
+}
+
+# The changed nets take the wires routed for them in the scratch session.
+# No other net is routed again.
+set channel [open $::env(ECO_WIRES) r]
+set routed {}
+foreach line [split [string trim [read $channel]] \n] {
+  dict set routed {*}$line
+}
+close $channel
+if {[lsort [dict keys $routed]] ne [lsort [lmap net $touched {$net getName}]]} {
+  error "the routed nets [dict keys $routed] are not the changed nets"
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  eco::write_wire $net [dict get $routed [$net getName]]
+  puts "eco: [$net getName] takes its new wires, [[$net getWire] count] segments and vias"
+}
+
+# design rules around the change, and antennas on the changed nets
+lassign [eco::window $touched 60.0] x0 y0 x1 y1
+set drc_file [file join $eco::report_dir eco_drc.rpt]
+file delete -force $drc_file
+drt::check_drc_cmd $drc_file $x0 $y0 $x1 $y1 eco
+if {![file exists $drc_file]} {
+  error "the design rule check wrote no report $drc_file"
+}
+set channel [open $drc_file r]
+set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+close $channel
+puts "eco: $violations design rule violations within 60 um of the change"
+if {$violations > 0} {
+  error "the new wires break $violations design rules ($drc_file)"
+}
+foreach net $touched {
+  set antenna_violations [check_antennas -net [$net getName]]
+  if {$antenna_violations != 0} {
+    error "[$net getName] breaks the antenna rules"
+  }
+}
+puts "eco: no antenna violation on the changed nets"
+
+# Timing on extracted wires. The database's constraints fix the port
+# budgets at an earlier stage's mean clock arrival, so the project's
+# constraints are read again, as in the routing stage.
+set ::clock_tree_built 1
+sta::unset_path_exceptions -from [get_clocks core_clk]
+sta::unset_path_exceptions -from [get_clocks video_clk]
+source $::env(REMAP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+eco::extract
+lassign [eco::check_nets $touched routed] setup hold transition
+# The change needs no repair when the paths and pins of the changed nets
+# meet their limits. A change that misses stops the stage: repair on a
+# loaded database would need the router on other nets.
+if {$setup < 0 || $hold < 0 || $transition < 0} {
+  error "the changed nets miss: setup $setup ns, hold $hold ns, transition slack $transition ns"
+}
+puts "eco: no repair needed, no cell added, removed or moved"
+
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

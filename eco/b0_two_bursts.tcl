@@ -48,6 +48,26 @@ proc eco::check_nets {nets label} {
   return [list $setup $hold $transition]
 }
 
+# Design rule violations that the router's checker finds in a box, one
+# entry each (type, nets, box, layer)
+proc eco::drc_violations {box label} {
+  variable report_dir
+  set file [file join $report_dir eco_drc_$label.rpt]
+  file delete -force $file
+  drt::check_drc_cmd $file {*}$box $label
+  if {![file exists $file]} {
+    error "the design rule check wrote no report $file"
+  }
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  set violations {}
+  foreach entry [lrange [split [string map {"violation type" \x01} $text] \x01] 1 end] {
+    lappend violations "violation type [string trim [regsub -all {\s+} $entry " "]]"
+  }
+  return $violations
+}
+
 eco::load_start 1
 set touched [eco::rewire]
 
@@ -57,6 +77,8 @@ if {[info exists ::env(ECO_REWIRE_ONLY)]} {
   exit
 }
 
+set names [lmap net $touched {$net getName}]
+
 # The changed nets take the wires routed for them in the scratch session.
 # No other net is routed again.
 set channel [open $::env(ECO_WIRES) r]
@@ -65,7 +87,7 @@ foreach line [split [string trim [read $channel]] \n] {
   dict set routed {*}$line
 }
 close $channel
-if {[lsort [dict keys $routed]] ne [lsort [lmap net $touched {$net getName}]]} {
+if {[lsort [dict keys $routed]] ne [lsort $names]} {
   error "the routed nets [dict keys $routed] are not the changed nets"
 }
 foreach net $touched {
@@ -76,21 +98,34 @@ foreach net $touched {
   puts "eco: [$net getName] takes its new wires, [[$net getWire] count] segments and vias"
 }
 
-# design rules around the change, and antennas on the changed nets
-lassign [eco::window $touched 60.0] x0 y0 x1 y1
-set drc_file [file join $eco::report_dir eco_drc.rpt]
-file delete -force $drc_file
-drt::check_drc_cmd $drc_file $x0 $y0 $x1 $y1 eco
-if {![file exists $drc_file]} {
-  error "the design rule check wrote no report $drc_file"
+# Design rules within 60 um of the change. Every violation that a new wire
+# causes names one of the changed nets; the router's checker also finds a
+# few inside cells there that B0 already had, which are listed.
+set new {}
+set own {}
+foreach violation [eco::drc_violations [eco::window $touched 60.0] eco] {
+  if {![regexp {srcs: (.*) bbox} $violation -> sources]} {
+    error "unread design rule violation: $violation"
+  }
+  set involved 0
+  foreach name $names {
+    if {[string first "net:$name " "$sources "] >= 0} {
+      set involved 1
+    }
+  }
+  if {$involved} {
+    lappend new $violation
+  } else {
+    lappend own $violation
+    puts "eco: B0's own: $violation"
+  }
 }
-set channel [open $drc_file r]
-set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
-close $channel
-puts "eco: $violations design rule violations within 60 um of the change"
-if {$violations > 0} {
-  error "the new wires break $violations design rules ($drc_file)"
+puts "eco: [llength $new] design rule violations of the changed nets within 60 um of the change, [llength $own] of other nets"
+if {[llength $new] > 0} {
+  error "the new wires break design rules: [join $new {; }]"
 }
+
+# antennas on the changed nets
 foreach net $touched {
   set antenna_violations [check_antennas -net [$net getName]]
   if {$antenna_violations != 0} {

@@ -6,6 +6,9 @@ inside, in two outlines. A0 is the first outline. B0 is the same netlist and
 constraints with the east edge moved west, so that a full-height strip at the
 east edge goes to the neighbouring block. Both have the same supplies, clocks,
 resets and port budgets, and differ only in their east edge and east pins.
+The B0 ECO is B0 with the AXI reader limited to two outstanding bursts,
+made by rewiring one gate in metal; its pins, supplies, clocks and port
+budgets are B0's.
 Functions, formats and port behaviour are given in the specification and the
 interface description. This page gives what the chip needs to place, supply,
 clock and time the block.
@@ -15,7 +18,9 @@ Hand-off views
 
 ``make handoff`` writes the views of A0 into ``build/handoff/remap`` from the
 flow's routed database, and ``make handoff-b0`` those of B0 into
-``build/handoff/remap_b0`` from the B0 variant's. Each folder has its own
+``build/handoff/remap_b0`` from the B0 variant's. ``make handoff-b0-eco``
+writes those of the B0 ECO into ``build/handoff/remap_b0_eco``, and its pin
+file must equal B0's committed one. Each folder has its own
 ``README.txt`` with the files, their sizes and the results of their checks,
 and a ``logs`` folder with the tools' logs.
 
@@ -152,8 +157,8 @@ pin lacks a statement, states one twice or differs by more than 0.0001 um2
 abstract without the antenna statements of ``m_axi_rdata[0]``, which must
 fail.
 
-Written by these scripts from the routed databases of the release run
-``r13`` (runs, Release 1.0; ``a0-13`` and ``b0-8``, commit ``5e1344e``), the
+Written by these scripts (commit ``779c2cf``) from the routed databases of
+the release run ``r13`` (runs, Release 1.0; ``a0-13`` and ``b0-8``), the
 abstracts give these largest partial metal areas over the layers:
 
 =======================================  =========================================  =========================================

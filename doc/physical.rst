@@ -490,3 +490,66 @@ budgets, crossings and allowances that both outlines share. Its
 synthesized netlist is A0's, and its ``[frozen]`` table starts from A0's
 routed database and keeps the ports, the logic and the pin order. Its goals
 bound the die area to 6,540,742 um2 and the die width to 3,410.90 um.
+
+B0 ECO
+------
+
+From the B0 ECO stepping on, the AXI reader commits at most two bursts (the
+patch's specification, AXI read master). The change is an ECO on B0's routed
+database, and the frozen RTL, constraints and flow are not touched, so make
+still builds A0 and B0 as released. ``eco/b0_two_bursts.patch`` holds the
+RTL, testbench and document change, and ``make eco-src`` applies it to a copy
+in ``build/eco/src``. ``make eco-synth`` synthesizes that copy with the
+flow's settings as the reference netlist for equivalence (variant
+``b0_eco_ref``); no layout is built from it.
+
+In the netlist the limit is one gate that compares
+``u_axi_reader.queue_count`` with 4. ``eco/rewire.tcl`` finds it from the
+counter's registers and the Liberty function of each gate that reads only
+counter bits, and rewires the fewest of its inputs for a compare with 2,
+taking each bit or its inverse from the nearest net that carries it, or from
+a free Q_N output of the register. The ECO adds, removes, resizes and moves
+no cell, and it leaves the clock tree and the pins as B0's. Only the nets
+whose pins changed, and the new one, get new wires.
+
+Detailed routing cannot run on B0's routed database as loaded in a session
+of its own: it stops on RESET_B pins of untouched reset nets that it finds
+without an access point (DRT-1231), even when it has only four arbitrary
+nets to route (runs, B0 ECO). So ``eco/route_changes.tcl`` routes the changed
+nets in a scratch session, in which every other net is removed and its wires
+and vias within 40 um of the change stand as obstructions.
+``eco/b0_two_bursts.tcl`` then writes those wires into B0's database and
+checks the result: the router's design rule check within 60 um of the change
+(no violation may name a changed net), antennas on the changed nets, and
+setup, hold and transition slack through the changed nets on each corner's
+extraction with the kit's rules. A miss stops the stage; it has no repair
+step. It writes the variant ``b0_eco``, whose final report and GDS come from
+the flow's own steps.
+
+================================  ====================================================================
+Target                            Run
+================================  ====================================================================
+``make eco-src``                  the patched copy and its design descriptions
+``make eco-synth``                reference synthesis of the patched copy
+``make eco-bench``                the ECO configuration's ``lock``, ``design`` and ``bench``
+``make eco-bench-released``       the patched bench on the released RTL, which must fail on the
+                                  outstanding count alone
+``make eco-rewire-test``          the search and rewiring on A0's placed database, and on its own
+                                  result, where it must find no gate (``-fault``)
+``make b0-eco``                   the changed nets routed, then the ECO on B0's routed database
+``make b0-eco-finish``            final report and GDS of the variant ``b0_eco``
+``make b0-eco-check-final``       floorplan and chain check, held to the B0 outline
+``make b0-eco-compare-pins``      pins against A0's routed database
+``make b0-eco-scan-shift-final``  scan shift through every chain of the final netlist
+``make b0-eco-clock-report``      core clock insertion delay and skew at the three corners
+``make handoff-b0-eco``           hand-off views; the pin file must equal B0's
+``make b0-eco-signoff-all``       ``signoff run signoff/remap_b0_eco.toml``
+================================  ====================================================================
+
+``signoff/remap_b0_eco.toml`` includes the locked limits, B0's feed points
+and the common table. Its synthesized netlist is the patched copy's, and its
+design description names the patched RTL and bench. Its ``[frozen]`` table
+starts from B0's routed database and keeps the ports, pins, pin order,
+outline, clock tree, placement and base layers, with no exception. Its goals,
+fixed from the plan above before its first run, allow no cell moved, added or
+removed, at most four nets rerouted, and B0's die area and width.

@@ -134,6 +134,13 @@ foreach net $touched {
 }
 puts "eco: no antenna violation on the changed nets"
 
+# The database is written before the extraction, since a database written
+# after one has lost the router's patches (1,488 met3 minimum-area
+# violations at sign-off in the first run) and cannot be routed again.
+set result $::env(RESULTS_DIR)/6_1_fill.odb
+global_connect
+write_db $result
+
 # Timing on extracted wires. The database's constraints fix the port
 # budgets at an earlier stage's mean clock arrival, so the project's
 # constraints are read again, as in the routing stage.
@@ -148,9 +155,8 @@ lassign [eco::check_nets $touched routed] setup hold transition
 # meet their limits. A change that misses stops the stage: repair on a
 # loaded database would need the router on other nets.
 if {$setup < 0 || $hold < 0 || $transition < 0} {
+  file delete $result
   error "the changed nets miss: setup $setup ns, hold $hold ns, transition slack $transition ns"
 }
 puts "eco: no repair needed, no cell added, removed or moved"
 
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -209,16 +209,101 @@ build folder, passed (``rebuilt 1 of 1 items passed`` each), and
 ``signoff run signoff/remap.toml --early`` on r13's placed database still
 passed its five checks. No full sign-off has run with the new entries.
 
+Antenna figures in the hand-off LEF
+-----------------------------------
+
+The hand-off LEFs gave no partial metal area on their signal pins, so the
+chip's antenna check would not see the block's wire between a pin and the
+cells it reaches. ``scripts/pin_antenna.tcl``, run by the LEF step, now gives
+each signal pin its net's metal, side wall and cut areas inside the block per
+layer (met1 to met4, mcon to via3), beside its gate and diffusion areas
+(integration notes, Antenna figures). ``make handoff-antenna`` reads the LEF
+back in a fresh OpenROAD session and compares every pin with the routed
+database; ``make handoff-antenna-fault`` removes the antenna lines of
+``m_axi_rdata[0]`` from a copy and sees the check fail:
+
+.. code-block:: text
+
+   FAIL  m_axi_rdata[0]: no ANTENNAPARTIALMETALAREA met1, no ANTENNAPARTIALMETALAREA met2, ...
+
+Run on r13's routed databases (``a0-13``, ``b0-8``; the LEF step and the two
+targets only, 4 threads), both outlines pass:
+
+.. code-block:: text
+
+   PASS  remap.lef reads in a fresh session: macro remap, 241 pins
+   PASS  antenna figures only on signal pins of the database (0 other pins)
+   PASS  antenna figures of 239 signal pins as read back agree with the routed database (0 differ)
+   largest partial metal area: 178.4148 um2 on met4 of cmd_done
+
+In B0 the largest is 256.1388 um2 on met4 of ``scan_out[8]``. Read back
+through OpenROAD's LEF reader, A0's ``m_axi_rdata[0]`` (an input) gives
+partial metal areas of 1.202, 7.1476, 0.6019 and 4.4028 um2 on met1 to met4,
+cut areas of 0.0289, 0.0225, 0.12 and 0.08 um2 on mcon to via3, and a gate
+area of 0.126 um2; ``out_data[0]`` (an output) gives 1.5114, 0.3051, 4.4964
+and 0 um2 of metal and a diffusion area of 0.891 um2. Apart from the antenna
+lines, both LEFs equal r13's. The check computes its figures with the same
+procedure as the LEF step, so it shows that the LEF matches the database,
+not that the computation is right; that was checked by hand for
+``m_axi_rdata[0]`` on met3 and met4 only. The pin's own shape is left out of
+the partial areas, as the LEF reference has the chip's check add it. No chip
+level antenna check has been run on the abstract.
+
+Delay cells beside their registers
+----------------------------------
+
+A new hold delay cell at a macro address or select pin was started at its
+register's place, and the legalizer then put it where it found room: in CI,
+two rows above its register and 9.99 um from bank 5's ``addr1[0]``, 0.01 um
+inside the 10 um reach. From ``ef6f1d4`` the step gives the cell the free run
+of sites nearest the pin in its register's row or the rows beside it (up to
+three rows away where those leave less than 2 um of the reach), so the
+legalizer need not move it. ``tests/macro_pin_delay_cell.tcl`` now requires
+the cell in its register's row or the next, within 5 um of it, with 2 um of
+the reach left; ``make check-floorplan-delay-cell-fault`` runs it with the
+old placement and must fail. On r13's A0 placed database (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``669e444``)
+     - After (``9709489``)
+   * - cell output to pin
+     - 9.99 um
+     - 6.75 um
+   * - cell to register outline
+     - 2.72 um
+     - 2.76 um
+   * - rows apart
+     - 2
+     - 0
+   * - pins out of reach, a delay cell at each of the 206 pins in turn
+     - 68
+     - 5
+   * - pins beyond 8 um, same sweep
+     - 133
+     - 17
+
+With no delay cell added, the procedure moved nothing on r13's A0 placed and
+A0 and B0 routed databases, so the routing stage's results do not change;
+this was shown on the procedure alone, not by a routed run. The five pins
+still out of reach in the sweep have their registers in a column along a
+macro's side edge with no free run of eight sites near them, the farthest
+11.83 um from ``u_list_buffer.u_sram_high/addr0[7]``.
+
 Open
 ----
 
 - The clock gates' own clock inputs see 0.249 ns (A0) and 0.254 ns (B0) at
   tt_025C_1v80, above the registers' 150 ps.
-- No routed run has added a delay cell at a macro pin; in CI the step leaves
-  0.01 um of the 10 um reach.
+- No routed run has added a delay cell at a macro pin. Placed beside its
+  register, such a cell still ends out of reach at 5 of the 206 pins of A0's
+  placed database when tried one at a time.
 - The global router does not keep clock nets to the clock layer range; only
   the tree's trunk and level nets are guided again.
 - The SRAMs have typical-only timing views.
 - The post-route repair runs only inside the routing stage's session; a
-  stand-alone repair stage on the saved database has not been written,
-  although the database can now be rerouted in a session of its own.
+  stand-alone repair stage on the saved database has not been written. A0's
+  routed database can be rerouted in a session of its own, B0's cannot
+  (B0 ECO, Routing the changed nets).

@@ -141,15 +141,17 @@ reruns nothing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, the test of the flow's input copy and its fault run, model self-tests, case regeneration check, the slot unit bench, the position walk unit bench and its run against a copy with mutant 27 (which must fail), the four-state bench and its fault run, `signoff run --only lock,design,coverage` and `--only lock,design,bench,mutants`, the flow through placement with its checks and the floorplan and chain check, that check on a database with one bank turned over, on one with a delay cell 40 um from its macro pin and on one with a chain opened (all must fail), the post-route step that sets a new delay cell at its macro pin register, run on that delay cell (the check must then pass), the scan shift simulation and its fault run, and `signoff run --early` on the placed database |
-| `make signoff` | everything from the sources to GDS for both outlines: A0 through placement, then A0 and B0 (from A0's placed netlist) side by side to GDS; then, side by side for the two outlines, the floorplan and chain check on the routed database, the scan shift simulation on the final netlist, the clock report at three corners, the hand-off views with their checks, and every sign-off check, with A0's four-state bench, clock report fault run and hand-off fault runs, and B0's outline fault run and pin comparison with its fault run; it ends with one line of result for each outline |
-| `make signoff SIGNOFF_FLAGS=--release` | the same, with both sign-off runs under the release bars (every check, nothing open) |
+| `make ci` | the test command: lint, the test of the flow's input copy and its fault run, model self-tests, case regeneration check, the slot unit bench, the position walk unit bench and its run against a copy with mutant 27 (which must fail), the four-state bench and its fault run, `signoff run --only lock,design,coverage` and `--only lock,design,bench,mutants`, the ECO configuration's `--only lock,design,bench` on the patched copy, the patched bench on the released RTL (which must fail on the outstanding count alone) and the patch check's fault run, the flow through placement with its checks and the floorplan and chain check, that check on a database with one bank turned over, on one with a delay cell 40 um from its macro pin and on one with a chain opened (all must fail), the post-route step that places a new delay cell beside its macro pin register, run on that delay cell (the check must then pass, with 2 um of the reach left) and with the old placement (which must fail), the ECO's search and rewiring on the placed database and on its own result (which must find nothing), the scan shift simulation and its fault run, and `signoff run --early` on the placed database |
+| `make signoff` | everything from the sources to GDS for both outlines and the B0 ECO: A0 through placement, then A0 and B0 (from A0's placed netlist) side by side to GDS; then, side by side for A0, B0 and the ECO (which first builds its patched copy and reference netlist and runs its stage on B0's routed database), the floorplan and chain check on the routed database, the scan shift simulation on the final netlist, the clock report at three corners, the hand-off views with their checks, and every sign-off check, with A0's four-state bench, clock report fault run and hand-off fault runs, B0's outline fault run and pin comparison with its fault run, and the ECO's pin comparison; it ends with one line of result for each |
+| `make signoff SIGNOFF_FLAGS=--release` | the same, with every sign-off run under the release bars (every check, nothing open) |
 | `signoff run signoff/remap.toml --record` | the whole sign-off on a built tree, writing its figures to `runs/signoff.csv`, which the `record` check compares later runs with |
 | `make bench`, `make mutants` | the testbench, and the testbench with mutants, under sign-off |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make place`, `make cts`, `make route`, `make finish` | the flow up to placement, the clock trees, routing, and fill with GDS, under `build/flow` |
 | `make reroute-test`, `make reroute-test-fault` | on the built routed database, outside CI: 20 nets rerouted in a session of its own must leave no marker; on a copy written again after an extraction the test must fail (DRT-1010) |
 | `make handoff` | the A0 hand-off folder `build/handoff/remap`: GDS, abstract LEF with supply pins at the met5 strap ends, netlists with and without supply pins, SPEF and Liberty at each corner, a self-contained SDC for each mode and the pin file, which must equal `handoff/remap_pins.txt`; `make handoff-b0` does the same for B0 |
+| `make b0-eco-finish`, `make b0-eco-signoff-all` and the other `b0-eco-` and `eco-` targets | the B0 ECO: the patched copy and its reference synthesis, the changed nets routed in a session of their own, the ECO on B0's routed database, final report and GDS, its checks (floorplan and chains, pins against A0, scan shift, clock report), `make handoff-b0-eco` and `signoff run signoff/remap_b0_eco.toml`, each on its own (doc/physical.rst, B0 ECO) |
+| `make handoff-antenna`, `make handoff-antenna-fault` | the hand-off LEF read back in a fresh session, each signal pin's antenna figures against the routed database; the same on a copy without one pin's figures, which must fail |
 | `make b0-finish`, `make b0-signoff-all` and the other `b0-` targets | the B0 outline from A0's stitched netlist to GDS, its checks (floorplan and chains, pin comparison with A0 and its fault run, scan shift, clock report) and `signoff run signoff/remap_b0.toml`, each on its own |
 | `make cases` | regenerate `tests/cases` from the reference model |
 
@@ -160,6 +162,7 @@ reruns nothing.
 | `rtl/` | Verilog, one module per file; the top is `remap` |
 | `tb/` | top-level testbench, the slot and position walk unit benches, the four-state bench, the scan shift bench, and the open items |
 | `model/` | reference model, tile codec, list tool, case generator, Murphi models |
+| `eco/` | the B0 ECO: the patch, its copy and reference synthesis, the ECO stage and its scratch routing session |
 | `tests/` | generated bench cases, the faults that the project's checks must catch, the test of the flow's input copy, the run of the delay cell step on the placed database and the reroute test of a routed database |
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow |
 | `flow/` | flow settings and Tcl scripts for each stage |

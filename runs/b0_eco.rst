@@ -153,7 +153,19 @@ with the kit's rules for it, as the routing stage does. On that extraction:
    eco routed: in the block, worst setup 0.167 ns, worst hold 0.054 ns, 0 transition violations
    eco: no repair needed, no cell added, removed or moved
 
-So no repair was needed, and none was made. The stage has no repair path: a
+So no repair was needed, and none was made.
+
+The first ECO database (run ``eco-0``) was written after this extraction. Its
+sign-off run found every other check that had finished passing, ``equiv``
+and ``rtl`` among them, but ``routing`` failed with 1,488 minimum-area
+violations on met3 all over the block, on nets that the ECO had not touched
+(``Min Area/met3: _00039_ at 881.923 1208.020 um`` and so on). They are the
+router's patches, which a database written after an extraction loses; the
+routing stage of release 1.0 ends with a detailed route after its last
+extraction for the same reason (runs, Seventh full pass). The stage now
+writes its database before it extracts, and ``signoff run --only routing``
+on that database (run ``eco-1``) passes. The rest of that first run was
+stopped. The stage has no repair path: a
 change whose nets missed would stop it, because a repair on the loaded
 database would need the router on other nets, which B0's database does not
 allow. The stand-alone repair stage that release 1.0 lists as missing is
@@ -162,9 +174,107 @@ therefore still missing.
 Sign-off, B0 against the ECO
 ----------------------------
 
-{{SIGNOFF}}
+Run ``eco-1`` ran ``signoff run signoff/remap_b0_eco.toml --record`` in
+the main checkout on the ECO's database, with the patched copy and reference
+netlist of ``make eco-src eco-synth``:
+
+.. code-block:: text
+
+   SIGNOFF PASS remap_b0_eco: 31 passed; not applicable: levels, faults, record
+
+``lock`` and ``rebuilt`` passed (the ECO's pin file equals B0's committed
+one), and so did every goal of the plan:
+
+.. code-block:: text
+
+   goals cells_moved pass 0 (at most 0)
+   goals cells_added pass 0 (at most 0)
+   goals cells_removed pass 0 (at most 0)
+   goals nets_rerouted pass 4 (at most 4)
+
+``frozen`` found no change in the ports, pins, pin order, outline, clock
+tree, placement or base layers, and ``cells_resized`` is 0. ``equiv`` proved
+the ECO's netlist equal to the patched reference, 112 of 112 outputs and
+9,283 of 9,283 registers' next states, with their clocks, resets and the
+macros' inputs. ``rtl`` proved 112 of 112 outputs and 9,378 of 9,390
+registers' next states equal to the patched RTL, and the rest showed no
+difference in 64 random runs of 20,000 cycles. The figures are in
+``runs/signoff.csv``.
+
+The ECO's project steps passed on its database: the floorplan and chain
+check (206 address and select registers within 10 um, farthest 8.6 um, no
+delay cell; 9,255 flops in 9 chains), the pin comparison with A0, the scan
+shift simulation of the final netlist, the clock report at three corners,
+and ``make handoff-b0-eco``, whose pin file equals B0's and whose abstract's
+antenna figures read back equal to the database's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0 ``b0-8`` (r13)
+     - B0 ECO ``eco-1``
+   * - setup slack, ``func``, ss_100C_1v60
+     - +0.093 ns
+     - +0.093 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.054 ns
+     - +0.054 ns
+   * - transitions at ss_100C_1v60
+     - no pin over, worst 0.335 ns
+     - no pin over, worst 0.335 ns
+   * - core clock insertion at ss, tt, ff (clock report)
+     - 3.015, 1.714, 1.150 ns
+     - 3.015, 1.713, 1.150 ns
+   * - core clock skew at ss, tt, ff (clock report)
+     - 0.518, 0.298, 0.185 ns
+     - 0.518, 0.298, 0.184 ns
+   * - register clock pin slew at tt
+     - 125 ps
+     - 125 ps
+   * - port skew, core and video clock, ss
+     - 0.239, 0.149 ns
+     - 0.239, 0.149 ns
+   * - static IR drop
+     - 0.52% (9.3 mV)
+     - 0.52% (9.4 mV)
+   * - power, workload at tt
+     - 158.2 mW
+     - 158.4 mW
+   * - wire length
+     - 3,497,437 um
+     - 3,497,464 um
+   * - synthesized cells (``size``)
+     - 49,531 (A0's netlist)
+     - 49,353 (patched reference)
+   * - placed cells, cell area
+     - 69,146, 734,613 um2
+     - 69,146, 734,613 um2
+
+The worst paths of the block are B0's own, so setup and hold do not move.
+The clock figures differ by a picosecond at most, with the clock tree
+unchanged (``frozen``, ``clock_tree``). The power is taken on the patched
+bench's workload, whose activity differs from B0's.
 
 What was not run
 ----------------
 
-{{NOTRUN}}
+- Release 1.1 has not been run: no ``make signoff`` from a clean checkout
+  has built A0, B0 and the ECO in one pass, so ``v1.1`` is not tagged. The
+  ECO ran on r13's B0 database in a build folder that holds r13's results.
+  That folder's copy of the flow's inputs was dated before r13's results, as
+  r13 predates the input copy; its flow inputs equal r13's but for
+  ``flow/macro_pin_delay_cells.tcl``, which moves no cell when no delay cell
+  is added (After release 1.0, Delay cells beside their registers).
+- The stage has no repair step. The changed nets had 3.4 ns of setup and
+  0.39 ns of hold to spare, so none was needed, but a change that misses
+  stops the stage.
+- The scratch route holds the other nets' wires only within 40 um of the
+  change. The design rule check within 60 um in B0's database, and sign-off's
+  ``routing`` and ``drc`` of the whole block, are what show that the new
+  wires meet nothing beyond that.
+- Detailed routing of B0's routed database as loaded stops with DRT-1231, and
+  why the router finds no access point on those RESET_B pins was not found.
+  A0's database is not affected (``make reroute-test``).
+- A four-state simulation of the patched RTL was run once by hand (no
+  unknown control output after reset); it is not a make step.

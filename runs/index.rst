@@ -262,3 +262,23 @@ SRAM macros' typical-only timing view and are estimates.
      - 
      - as r13
      - After release 1.0
+   * - ``eco-0``
+     - ``7a43017``
+     - B0 ECO on ``b0-8``'s routed database (r13's build): the changed nets routed in a scratch session, the ECO stage, final report and GDS; sign-off of the result stopped after ``routing`` failed with 1,488 met3 minimum-area violations (patches lost in a database written after extraction)
+     - +0.167 (stage's extraction)
+     - 
+     - +0.054 (stage's extraction)
+     - 
+     - 0 markers (scratch route)
+     - no cell added, removed or moved
+     - B0 ECO
+   * - ``eco-1``
+     - ``de9771b``
+     - as ``eco-0`` with the database written before extraction; the ECO's project steps and ``signoff run signoff/remap_b0_eco.toml --record``: ``SIGNOFF PASS remap_b0_eco: 31 passed``; goals met (0 cells moved, added or removed, 4 nets rerouted); project steps passed
+     - +0.093 (sign-off, ``func``, ss)
+     - 
+     - +0.054 (ff)
+     - 
+     - 0 markers; sign-off: 0
+     - 69,146 placed, 734,613; 4 nets rerouted
+     - B0 ECO

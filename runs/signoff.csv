@@ -27,3 +27,17 @@ remap_b0,setup_slack_ns,0.092794
 remap_b0,synth_cells,49531
 remap_b0,timed_endpoints,55209
 remap_b0,wire_length_um,3.49744e+06
+remap_b0_eco,bench_block_cycles,513
+remap_b0_eco,cell_area_um2,734613
+remap_b0_eco,core_area_um2,6.42815e+06
+remap_b0_eco,die_area_um2,6.54074e+06
+remap_b0_eco,excepted_endpoints,4980
+remap_b0_eco,exceptions,8
+remap_b0_eco,hold_slack_ns,0.053926
+remap_b0_eco,max_delays_ns,52
+remap_b0_eco,period_ns,12
+remap_b0_eco,power_mw,158.394
+remap_b0_eco,setup_slack_ns,0.092794
+remap_b0_eco,synth_cells,49353
+remap_b0_eco,timed_endpoints,55209
+remap_b0_eco,wire_length_um,3.49746e+06

@@ -7,7 +7,9 @@ prefetches and decodes the tiles into eight SRAM banks, and filters every
 output sample with a separable 4x4 bicubic filter at one sample per clock. It
 is a flat sky130hd block (`remap`) at 83.3 MHz (12.0 ns) with an asynchronous
 74.25 MHz video clock on its output side, ten SRAM macros and about 49,000
-standard cells.
+standard cells. A0 is its first outline and B0 a narrower one. The B0 ECO
+limits the AXI reader to two outstanding read bursts by rewiring one gate of
+B0's routed database in metal.
 
 ![Routed remap, A0 outline, signal wires only](doc/layout_routed.png)
 
@@ -37,30 +39,35 @@ remap_b0: 8 passed, 0 failed
 `lock` is not applicable in a clone outside the main checkout; there,
 `signoff lock` finds the project's copy of the limits equal to the lock.
 
-Every figure below comes from that run and commit: sign-off's report of each
-outline, the clock reports and the floorplan checks of the same build.
+The A0 and B0 figures below come from that run and commit: sign-off's report
+of each outline, the clock reports and the floorplan checks of the same
+build. The B0 ECO column comes from run `eco-1`, which is not a release run:
+the ECO stage of commit `de9771b` on `b0-8`'s routed database, with the
+ECO's project steps and its sign-off (B0 ECO, below).
 
-| Target (specification) | Limit | A0: `a0-13` (`r13`, `5e1344e`) | B0: `b0-8` (`r13`, `5e1344e`) | Source |
-|---|---|---|---|---|
-| Block time, sustained workload | at most 528 core clocks | 513 | 513 | sign-off `bench` |
-| Setup slack, both modes, all corners | not negative | +0.264 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | sign-off `slack` |
-| Hold slack, both modes, all corners | not negative | +0.072 ns (ff_n40C_1v95) | +0.054 ns (ff_n40C_1v95) | sign-off `slack` |
-| Core clock insertion delay (late derate) | at most 3.5 ns | 3.223 ns at ss_100C_1v60, 1.838 at tt, 1.231 at ff | 3.015, 1.714, 1.150 ns | `make clock-report`, `b0-clock-report` |
-| Core clock skew | at most 0.7 ns | 0.565 ns at ss_100C_1v60, 0.304 at tt, 0.192 at ff | 0.518, 0.298, 0.185 ns | `make clock-report`, `b0-clock-report` |
-| Register clock pin slew at tt_025C_1v80 | at most 150 ps | 123 ps | 125 ps | clock report; sign-off `clocks` |
-| Port skew of each clock in `func` | at most 0.5 ns | core clock 0.196 ns, video clock 0.141 ns at ss_100C_1v60 | core clock 0.239 ns, video clock 0.149 ns at ss_100C_1v60 | sign-off `clocks` |
-| Transitions | at most 0.5 ns | no pin over; worst 0.319 ns at ss_100C_1v60 | no pin over; worst 0.335 ns at ss_100C_1v60 | sign-off `electrical` |
-| Static IR drop per rail | 3% | 0.59% (10.6 mV) | 0.52% (9.3 mV) | sign-off `ir` |
-| Power (workload, tt_025C_1v80) | none | 159.7 mW | 158.2 mW | sign-off `power` |
-| Die | A0 at most 7,310,000 um2; B0 at most 3,410.90 um wide | 7,309,930 um2 (3,812.02 x 1,917.60 um) | 6,540,742 um2 (3,410.90 x 1,917.60 um) | sign-off `goals` |
-| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis; 68,894 placed | the same netlist; 69,146 placed | sign-off `size` |
-| Utilization | A0 43% at floorplan; B0 48.0%, whole sites | 42.92% | 48.00%, core 3,390.66 um wide (7,371 sites) | floorplan checks |
-| Pins | B0 keeps A0's west, north and south pins, and the east pins' order | 239 pins, as `handoff/remap_pins.txt` | as A0's, and as `handoff/remap_b0_pins.txt` | `b0-compare-pins`, `make handoff`, `make handoff-b0` |
-| Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes | the same chains; shift simulation passes | `scan-shift-final`, `b0-scan-shift-final` |
-| Address and select registers at their macro pins | register and driver within 10 um | 8.6 um, no delay cell | 8.6 um, no delay cell | `scripts/check_floorplan.tcl` on the final database |
-| Coverage | 90% of lines and branches | 99.0% and 98.4% | 99.0% and 98.4% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | sign-off `mutants` |
-| Routing, antennas, LVS, DRC | clean | pass; 0 router and 0 DRC markers | pass; 0 router and 0 DRC markers | sign-off `routing`, `antenna`, `lvs`, `drc` |
+| Target (specification) | Limit | A0: `a0-13` (`r13`, `5e1344e`) | B0: `b0-8` (`r13`, `5e1344e`) | B0 ECO: `eco-1` (`de9771b`, on `b0-8`) | Source |
+|---|---|---|---|---|---|
+| Block time, sustained workload | at most 528 core clocks | 513 | 513 | 513 (two bursts) | sign-off `bench` |
+| Setup slack, both modes, all corners | not negative | +0.264 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | sign-off `slack` |
+| Hold slack, both modes, all corners | not negative | +0.072 ns (ff_n40C_1v95) | +0.054 ns (ff_n40C_1v95) | +0.054 ns (ff_n40C_1v95) | sign-off `slack` |
+| Core clock insertion delay (late derate) | at most 3.5 ns | 3.223 ns at ss_100C_1v60, 1.838 at tt, 1.231 at ff | 3.015, 1.714, 1.150 ns | 3.015, 1.713, 1.150 ns | `make clock-report`, `b0-clock-report` |
+| Core clock skew | at most 0.7 ns | 0.565 ns at ss_100C_1v60, 0.304 at tt, 0.192 at ff | 0.518, 0.298, 0.185 ns | 0.518, 0.298, 0.184 ns | `make clock-report`, `b0-clock-report` |
+| Register clock pin slew at tt_025C_1v80 | at most 150 ps | 123 ps | 125 ps | 125 ps | clock report; sign-off `clocks` |
+| Port skew of each clock in `func` | at most 0.5 ns | core clock 0.196 ns, video clock 0.141 ns at ss_100C_1v60 | core clock 0.239 ns, video clock 0.149 ns at ss_100C_1v60 | core clock 0.239 ns, video clock 0.149 ns at ss_100C_1v60 | sign-off `clocks` |
+| Transitions | at most 0.5 ns | no pin over; worst 0.319 ns at ss_100C_1v60 | no pin over; worst 0.335 ns at ss_100C_1v60 | no pin over; worst 0.335 ns at ss_100C_1v60 | sign-off `electrical` |
+| Static IR drop per rail | 3% | 0.59% (10.6 mV) | 0.52% (9.3 mV) | 0.52% (9.4 mV) | sign-off `ir` |
+| Power (workload, tt_025C_1v80) | none | 159.7 mW | 158.2 mW | 158.4 mW | sign-off `power` |
+| Die | A0 at most 7,310,000 um2; B0 at most 3,410.90 um wide | 7,309,930 um2 (3,812.02 x 1,917.60 um) | 6,540,742 um2 (3,410.90 x 1,917.60 um) | B0's | sign-off `goals` |
+| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis; 68,894 placed | the same netlist; 69,146 placed | 49,353 in the reference netlist; B0's 69,146 placed, none added or removed | sign-off `size` |
+| Utilization | A0 43% at floorplan; B0 48.0%, whole sites | 42.92% | 48.00%, core 3,390.66 um wide (7,371 sites) | B0's | floorplan checks |
+| Pins | B0 keeps A0's west, north and south pins, and the east pins' order | 239 pins, as `handoff/remap_pins.txt` | as A0's, and as `handoff/remap_b0_pins.txt` | as B0's (`b0-eco-compare-pins`, `make handoff-b0-eco`) | `b0-compare-pins`, `make handoff`, `make handoff-b0` |
+| Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes | the same chains; shift simulation passes | the same chains; shift simulation passes | `scan-shift-final`, `b0-scan-shift-final` |
+| Address and select registers at their macro pins | register and driver within 10 um | 8.6 um, no delay cell | 8.6 um, no delay cell | 8.6 um, no delay cell | `scripts/check_floorplan.tcl` on the final database |
+| Coverage | 90% of lines and branches | 99.0% and 98.4% | 99.0% and 98.4% | 99.0% and 98.4% (patched RTL) | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 90% and 100% | sign-off `mutants` |
+| Routing, antennas, LVS, DRC | clean | pass; 0 router and 0 DRC markers | pass; 0 router and 0 DRC markers | pass; 0 router and 0 DRC markers | sign-off `routing`, `antenna`, `lvs`, `drc` |
+| ECO changes (the ECO's own goals, from its plan) | no cell moved, added or removed; at most 4 nets rerouted | | | 0 moved, 0 added, 0 removed, 0 resized; 4 nets rerouted; all seven frozen items unchanged | sign-off `frozen`, `goals` |
+| ECO equivalence | the final netlist proved against the patched RTL's reference netlist and against the patched RTL | | | `equiv`: 112 of 112 outputs and 9,283 of 9,283 registers proved; `rtl`: 112 outputs and 9,378 of 9,390 registers proved, the rest with no difference in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
 
 Timing and the clock figures rest on the SRAM macros' typical-only timing
 view (with 10% derates) and are estimates. The clock report judges the
@@ -70,38 +77,84 @@ to have no effect at the ports in doc/testbench.rst, and 27, which no run of
 the top-level bench reaches, is killed by the unit bench of the position walk
 (`make unit-interp-fault`), which sign-off's check does not run.
 
+## B0 ECO
+
+From the B0 ECO stepping on, the memory fabric switch's read port tracks at
+most two outstanding read bursts, so the AXI reader commits at most two. The
+change is an ECO in the requirements' form: the frozen RTL, constraints and
+flow are unchanged and still build A0 and B0 of release 1.0;
+`eco/b0_two_bursts.patch` changes the RTL, bench, specification and
+interface text of a copy in `build/eco/src`, whose synthesized netlist is
+the reference for equivalence; and `eco/b0_two_bursts.tcl` changes B0's
+routed database (doc/physical.rst, B0 ECO). It finds the one gate that
+compares the burst counter with 4 and rewires two of its inputs to compare
+with 2, one of them to the counter register's free inverted output. No cell
+is added, removed, resized or moved, and only the four nets of that gate get
+new wires, which are routed in a session of their own because the router
+cannot route B0's database as loaded (runs, B0 ECO).
+
+Run `eco-1` (commit `de9771b`, on `b0-8`'s database from r13's build, not a
+clean checkout) gave:
+
+```
+SIGNOFF PASS remap_b0_eco: 31 passed; not applicable: levels, faults, record
+```
+
+and the ECO's project steps passed: the floorplan and chain check on its
+database, the pin comparison with A0, the scan shift simulation of its final
+netlist, the clock report at three corners and `make handoff-b0-eco`, whose
+pin file equals B0's. Its figures are in `runs/signoff.csv`.
+
+Release 1.1 is not made yet: no `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout has built A0, B0 and the ECO in one pass, and `v1.1` is not
+tagged. By r13's times (339 minutes for A0 and B0) and the ECO's (about 15
+minutes for its routing and stage, 80 for its sign-off, beside B0's), such a
+run takes close to six hours, so it should start early in a session.
+
 ## Status
 
 Closed: every target of the specification on both outlines, in one
-`make signoff` of the release commit, with sign-off's release bars. The RTL
-is frozen at commit `05af42b` (runs, RTL freeze). `make signoff` builds both
-outlines from a clean checkout: A0 to placement, then A0 and B0 (the
-narrower outline, from A0's placed netlist) side by side through scan
-chains, the buffered H-tree of the core clock, routing, a post-route clock
-balance with setup and hold repair on extracted wires, fill and GDS, then
-the project's checks, the hand-off views and every sign-off check for each
-outline, ending with one line of result for each. `tb/pending` and
-`signoff/pending` have no open items. `runs/signoff.csv` holds the figures
-of the release run's `a0-13` and `b0-8`, from `--record` sign-off runs of
-r13's build in clones of `5b01861` (run `rec13`: `SIGNOFF PASS remap` and
-`SIGNOFF PASS remap_b0`, with `lock` run and passed; runs, After release
-1.0). The release run's own `record` check had passed against the earlier
-figures of `a0-12` and `b0-7`.
+`make signoff` of the release commit `5e1344e` (release 1.0), with
+sign-off's release bars. The RTL is frozen at commit `05af42b` (runs, RTL
+freeze). `make signoff` builds both outlines and the B0 ECO from a clean
+checkout: A0 to placement, then A0 and B0 (the narrower outline, from A0's
+placed netlist) side by side through scan chains, the buffered H-tree of the
+core clock, routing, a post-route clock balance with setup and hold repair
+on extracted wires, fill and GDS; then, side by side for the three, the
+project's checks, the hand-off views and every sign-off check, the ECO's
+after its patched copy, reference synthesis and stage on B0's routed
+database. It ends with one line of result for each. `tb/pending` and
+`signoff/pending` have no open items.
 
-The commits after `5e1344e` build no new layout and change no flow step's
-behaviour: they record r13's figures, make the flow's stages rerun by
-content (below), and run the post-route step that places hold delay cells
-at macro pin registers in CI, moved unchanged into a file of its own; and
-they add a test that reroutes the routed database in a session of its own.
-Both sign-off configurations now also name the committed pin files under
-`[[rebuilt]]`, so that sign-off itself compares them with the ones that
-`make handoff` builds; `signoff run --only lock,rebuilt` on r13's build
-passes for both outlines (in r13's own runs `rebuilt` was not applicable).
-Built from a clean clone of `ab869ec` at 7 threads (run `eq`), every stage
-log from synthesis through global routing equals r13's once paths and run
-times are taken out; the later stages were not rebuilt.
+The B0 ECO passes sign-off and its project steps on `b0-8`'s database (run
+`eco-1`, above), with its own goals met. `runs/signoff.csv` holds the
+figures of `a0-13` and `b0-8` (run `rec13`; runs, After release 1.0) and of
+`eco-1`.
+
+Since release 1.0 the hand-off LEF of every outline gives each signal pin
+the partial metal, side wall and cut areas of its net inside the block per
+layer, with its gate and diffusion areas, read back and compared with the
+routed database by `make handoff-antenna` (integration notes, Antenna
+figures). A new hold delay cell at a macro pin is placed beside its
+register, and its CI test requires 2 um of the 10 um reach left (runs,
+After release 1.0). Neither changes a routed result of A0 or B0: the LEF
+step comes after the layout, and the delay cell step moves nothing when no
+delay cell is added, which no routed run has done.
 
 Open, none of them a target miss:
+- Release 1.1: the clean-checkout `make signoff SIGNOFF_FLAGS=--release`
+  that builds A0, B0 and the ECO in one pass has not been run, and `v1.1`
+  is not tagged. The ECO was run on r13's B0 database, not on one built
+  from this commit.
+- Detailed routing cannot run on B0's routed database as loaded in a session
+  of its own: it stops on RESET_B pins of untouched reset nets (DRT-1231),
+  even with four arbitrary nets to route and on the routing stage's own
+  database; A0's is not affected (`make reroute-test`). The ECO therefore
+  routes its nets in a scratch session with the other nets' nearby wires as
+  obstructions. The cause was not found.
+- There is still no stand-alone repair stage on a loaded routed database.
+  The ECO stage checks the changed nets' timing and transitions, which met
+  with margin, and would stop on a miss rather than repair it.
 - The clock gates' own clock inputs see up to 0.249 ns at tt_025C_1v80 in
   A0 (0.254 ns in B0), inside the 0.5 ns limit of every pin but above the
   150 ps that the registers meet.
@@ -109,18 +162,12 @@ Open, none of them a target miss:
   the flow guides the tree's trunk and level nets again before detailed
   routing where they ran on met1 or met2, but arm nets still run partly on
   met1 and met2.
-- No routed run has added a hold delay cell at a macro pin register, so the
-  step that sets such a cell beside its register has not run in a routed
-  flow. CI runs it on the placed database (`make check-floorplan-delay-cell`):
-  there the cell ended 9.99 um from its pin, inside the 10 um reach by
-  0.01 um, two rows from its register (doc/physical.rst, Registers at macro
-  pins).
-- The post-route repair runs only inside the routing stage's session. A
-  session that loads the routed database from its file can now reroute it
-  (`make reroute-test`, 20 nets, 0 markers on `a0-13`); the DRT-1010 stops
-  of earlier runs came from databases written after an extraction, which
-  `make reroute-test-fault` shows (runs, After release 1.0). A stand-alone
-  repair stage has not been written.
+- No routed run has added a hold delay cell at a macro pin register. Placed
+  beside its register, such a cell still ends out of the 10 um reach at 5 of
+  the 206 pins of A0's placed database when tried one pin at a time, where
+  the registers stand in a column along a macro's side edge.
+- No chip-level antenna check has been run on the hand-off abstracts, and
+  whether OpenROAD's `check_antennas` uses the partial areas is not known.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 

@@ -103,7 +103,7 @@ case and ``+seed=<n>`` changes the random choices of the models.
    * - ``residency``
      - ``residency``
      - as ``workload``
-     - tiles fetched again within a plane; new coefficients for the second plane
+     - tiles fetched again within a plane; new coefficients for the second plane. The third plane runs at lookahead 8 with twelve blocks that read only the tile fetched by block 0, so eight parsed blocks fill the block queue while that tile decodes, and it must be exact and end with ``cmd_done``
    * - ``backpressure``
      - ``workload``
      - long ``out_ready`` stalls, latency 5 to 120, 25% R gaps, ``m_axi_arready`` at random

@@ -338,7 +338,8 @@ def chroma_case():
 
 def residency_case():
     case = Case("residency", "scale 1 over 18 tile columns, so tiles are fetched again, "
-                             "and new coefficients in plane 1")
+                             "and new coefficients in plane 1; in plane 2 twelve blocks read one tile at "
+                             "lookahead 8, so eight parsed blocks wait in the queue while it decodes")
     base = CAMERA_BASES[3]
     case.add_camera(base, make_image(576, 48, 41))
     plane = Plane(576, 32, 576, 48, 0, 0)
@@ -346,6 +347,14 @@ def residency_case():
     plane = case.with_list(plane, case.records(plane, 3, base, corners))
     case.add_plane(plane, catmull_rom_table(), [0, 0, 0, base], 2)
     case.add_plane(plane, smooth_table(), [0, 0, 0, base], 8)
+
+    # every tap of every block lies in tile (2, 0), which block 0 fetches for all twelve; the blocks move
+    # a quarter sample apart, so a block that took another record's corners would give other beats
+    plane = Plane(384, 16, 576, 48, 0, 0)
+    corners = [(q11_5(72.0 + n / 4), q11_5(4.0), q11_5(82.0 + n / 4), q11_5(4.0), q11_5(72.0 + n / 4), q11_5(10.0),
+                q11_5(82.0 + n / 4), q11_5(10.0)) for n in range(12)]
+    plane = case.with_list(plane, case.records(plane, 3, base, corners))
+    case.add_plane(plane, catmull_rom_table(), [0, 0, 0, base], 8)
     return case
 
 
@@ -679,6 +688,8 @@ def check_purpose(case, results):
     if case.name == "residency":
         tiles = set((e.tx, e.ty) for record in results[0].records for e in record.entries)
         assert sum(statistics[0]["fetches"]) > len(tiles) and statistics[0]["live"] <= 32
+        entries = [[(e.tx, e.ty, e.fetch, e.uses) for e in record.entries] for record in results[2].records]
+        assert entries[0] == [(2, 0, 1, 12)] and entries[1:] == [[(2, 0, 0, 0)]] * 11
     if case.name == "defaults":
         phases = set()
         for record in results[0].records:

@@ -108,6 +108,7 @@ module prefetcher (
   reg  [1:0]  origin_ty;
   reg  [15:0] building_valid;
   wire        parse_last;
+  wire        record_start;
   wire [5:0]  record_length;
   wire        header_bad;
   wire        scan_bad;
@@ -256,6 +257,7 @@ module prefetcher (
   end
 
   // record checks
+  assign record_start = phase == PHASE_RECORD && plane_active && blocks_open < cfg_lookahead;
   assign record_length = {1'b0, record_count} + 6'd3;
   assign parse_last = parse_x == last_block_x && parse_y == last_block_y;
   assign header_bad = beat_0[4:0] == 5'd0 || beat_0[4:0] > 5'd16
@@ -324,7 +326,7 @@ module prefetcher (
 
       case (phase)
         PHASE_RECORD: begin
-          if (plane_active && blocks_open < cfg_lookahead) begin
+          if (record_start) begin
             if (list_remaining < 24'd3) begin
               error_list <= 1'b1;
               halted <= 1'b1;
@@ -507,7 +509,8 @@ module prefetcher (
     end
   end
 
-  // block queue: the record under parse is built in the tail entry
+  // block queue: the record under parse is built in the tail entry, which is written only in the
+  // clock that starts the record, because a parser that waits at lookahead 8 has its tail on the head
   assign block_join = phase == PHASE_CLOSE && !halted && !plane_abort && !plane_start;
   assign block_take = block_valid && block_ready;
   assign head_base = queue_base[queue_head*9 +: 9];
@@ -574,7 +577,7 @@ module prefetcher (
   generate
     for (q = 0; q < 8; q = q + 1) begin : g_entry
       always @(posedge gated_clk) begin
-        if (queue_tail == q && phase == PHASE_RECORD)
+        if (queue_tail == q && record_start)
           queue_base[q*9 +: 9] <= record_base;
         if (queue_tail == q && phase == PHASE_WINDOW) begin
           queue_x0[q*6 +: 6] <= min_tx;
@@ -586,7 +589,7 @@ module prefetcher (
         always @(posedge gated_clk) begin
           if (queue_tail == q && entry_done && entry_index == k)
             queue_map[q*80 + k*5 +: 5] <= entry_slot;
-          if (queue_tail == q && phase == PHASE_RECORD)
+          if (queue_tail == q && record_start)
             queue_valid[q*16 + k] <= 1'b0;
           else if (queue_tail == q && entry_done && entry_index == k)
             queue_valid[q*16 + k] <= 1'b1;

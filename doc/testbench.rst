@@ -191,9 +191,9 @@ output, but no run reaches the condition that shows it.
    * - 18
      - The write side's synchronizer of the read pointer has no reset.
      - No effect with resets of the specified length. Its output is used only once ``write_run`` is 1, from edge 5 after the core release, and it then holds the read pointer sampled at edges 2 to 4. The read side clears its pointer within three video clocks of the core reset and keeps it at 0 until it sees the core side running again, after edge 3, so a core reset of at least 81 ns leaves the same zeros in all three stages as the reset does. A video reset clears the pointer at once. Only a core reset shorter than three video clocks could leave an old pointer in the stages.
-   * - 27
+   * - 28
      - ``start_emit`` in ``coord_interp`` ignores ``walk_advance``.
-     - Killed by the unit testbench of ``coord_interp``, not reached by this bench, so the sign-off check still lists it. When a block starts from an idle walk in a cycle in which the address stage holds a position, the mutant loads the block's position ``(0, 0)`` into the low stage although that stage does not move. It replaces a previous block's position held there, or is lost when the stage is empty. In ``remap``, with the walk idle, the address stage can only hold one of the previous block's last three positions, and only for the one clock in which a beat already written to the FIFO is still counted as pending while the FIFO is at its credit limit, or in the clock before a video reset stops the plane, which is then discarded anyway. The next block must become ready in exactly that clock while the sink keeps the FIFO full, and a full FIFO slows the walk so that the next block is usually ready long before. No run of this bench produces that coincidence. The unit testbench (``tb/interp``, ``make unit-interp``) drives ``coord_interp`` alone, with the address stage's register and its load rule modelled and its issue chosen by the run. Its ``idle_start`` run stops issue with position ``n - 4`` to ``n - 1`` of an ``n``-position block in the address stage and loads the next block during the stall, which gives 12 starts from an idle walk with ``walk_advance`` at 0, and the random runs reach the case one to three times each at seed 1. With the mutant applied to a copy (``make unit-interp-fault``), ``idle_start`` fails with ``taken position differs``, because a block's last position is replaced by the next block's ``(0, 0)``, and the four random runs fail as well. The sign-off mutation check runs only benches of ``remap``, so it still counts mutant 27 as a survivor.
+     - Killed by the unit testbench of ``coord_interp``, not reached by this bench, so the sign-off check still lists it. When a block starts from an idle walk in a cycle in which the address stage holds a position, the mutant loads the block's position ``(0, 0)`` into the low stage although that stage does not move. It replaces a previous block's position held there, or is lost when the stage is empty. In ``remap``, with the walk idle, the address stage can only hold one of the previous block's last three positions, and only for the one clock in which a beat already written to the FIFO is still counted as pending while the FIFO is at its credit limit, or in the clock before a video reset stops the plane, which is then discarded anyway. The next block must become ready in exactly that clock while the sink keeps the FIFO full, and a full FIFO slows the walk so that the next block is usually ready long before. No run of this bench produces that coincidence. The unit testbench (``tb/interp``, ``make unit-interp``) drives ``coord_interp`` alone, with the address stage's register and its load rule modelled and its issue chosen by the run. Its ``idle_start`` run stops issue with position ``n - 4`` to ``n - 1`` of an ``n``-position block in the address stage and loads the next block during the stall, which gives 12 starts from an idle walk with ``walk_advance`` at 0, and the random runs reach the case one to three times each at seed 1. With the mutant applied to a copy (``make unit-interp-fault``), ``idle_start`` fails with ``taken position differs``, because a block's last position is replaced by the next block's ``(0, 0)``, and the four random runs fail as well. The sign-off mutation check runs only benches of ``remap``, so it still counts mutant 28 as a survivor.
 
 Known simulation artefacts
 --------------------------

@@ -19,7 +19,7 @@ unit-interp:
 	done; \
 	exit $$status
 
-# the same bench on a copy with sign-off mutant 27 applied; the directed run must lose a position
+# the same bench on a copy with sign-off mutant 28 applied; the directed run must lose a position
 unit-interp-fault:
 	rm -rf $(INTERP_BUILD)/fault
 	tclsh tests/faults/mutant27_interp.tcl rtl/coord_interp.v $(INTERP_BUILD)/fault/coord_interp.v

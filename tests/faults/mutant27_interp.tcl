@@ -1,4 +1,4 @@
-# copies coord_interp.v with the walk_advance term dropped from start_emit (sign-off mutant 27)
+# copies coord_interp.v with the walk_advance term dropped from start_emit (sign-off mutant 28)
 set source_path [lindex $argv 0]
 set target_path [lindex $argv 1]
 

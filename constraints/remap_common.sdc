@@ -67,14 +67,6 @@ set_input_delay {*}$video_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$video_outside -max $test_budget_video [get_ports {scan_out[8]}]
 set_output_delay {*}$video_outside -min 0.0 [get_ports {scan_out[8]}]
 
-# south: resets
-# Both resets assert asynchronously and are released through the reset
-# synchronizers, so they carry no clock. One core period bounds them into the
-# synchronizer clears and, in shift mode, through the bypass to every register.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n video_rst_n}]
-# reset release is timed by the synchronizers, so the pins need no hold check
-set_false_path -hold -from [get_ports {core_rst_n video_rst_n}]
-
 # output fifo crossings into the video domain
 set video_receivers [get_cells {u_output_fifo?u_core_ready_sync?* u_output_fifo?u_write_pointer_sync?* u_output_fifo?out_*}]
 # The Gray write pointer and the ready flag change one bit at a time into

@@ -10,6 +10,14 @@ create_clock -name video_clk -period $video_period [get_ports video_clk]
 
 source constraints/remap_common.sdc
 
+# Both resets assert asynchronously. With test_mode free, one core period
+# bounds them into the synchronizer clears and, through the bypass, to every
+# register, so the flow repairs both for recovery.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n video_rst_n}]
+# release is timed by the synchronizers in func, and the pins hold at 1 in
+# shift, so they need no hold check
+set_false_path -hold -from [get_ports {core_rst_n video_rst_n}]
+
 # scan_en and test_mode hold one value in each sign-off mode and change only
 # between test phases. Left free here, they reach both clock domains, so one
 # core period bounds them instead of a single clock. The bound counts from the

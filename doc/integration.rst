@@ -294,7 +294,10 @@ Test mode
 In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 25 MHz from their own pins. The clock gates are forced on, and the reset
 synchronizers are bypassed so that the reset pins reach the registers
-directly. Nine chains run from ``scan_in[k]`` to ``scan_out[k]``.
+directly. The tester must hold ``core_rst_n`` and ``video_rst_n`` at 1
+throughout mode ``shift``. The constraints of that mode hold both pins at 1,
+so recovery and removal at the registers are not timed from them there.
+Nine chains run from ``scan_in[k]`` to ``scan_out[k]``.
 
 =====  ==============  ===========================================
 Chain  Clock           Length in runs ``a0-13`` and ``b0-8``

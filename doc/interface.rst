@@ -49,9 +49,9 @@ The budget is the external delay of the port group (see `Port budgets`_).
      - 1
      - none
      -
-     - 1 period
+     - 1 period (``func``)
      - two-stage synchronizer with asynchronous clear
-     - core reset, active low; also resets the switch's AXI port and the command source
+     - core reset, active low; also resets the switch's AXI port and the command source; held at 1 in ``shift``
    * - ``video_clk``
      - in
      - 1
@@ -65,9 +65,9 @@ The budget is the external delay of the port group (see `Port budgets`_).
      - 1
      - none
      -
-     - 1 period
+     - 1 period (``func``)
      - two-stage synchronizer with asynchronous clear
-     - video reset, active low; also resets the composer
+     - video reset, active low; also resets the composer; held at 1 in ``shift``
    * - ``scan_en``
      - in
      - 1

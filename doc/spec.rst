@@ -526,9 +526,11 @@ Test mode
 In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 25 MHz from their own ports. Clock gates are forced on through their test
 enable, and the reset synchronizers are bypassed so that the reset pins reach
-the registers directly. Nine scan chains run from ``scan_in[8:0]`` to
-``scan_out[8:0]``: chains 0 to 7 on ``core_clk``, balanced in length, and
-chain 8 on ``video_clk``. No chain ends on a synchronizer's first stage. In
+the registers directly. ``core_rst_n`` and ``video_rst_n`` must therefore be
+held at 1 throughout mode ``shift``, because a release there would take
+registers out of reset at different clock edges. Nine scan chains run from
+``scan_in[8:0]`` to ``scan_out[8:0]``: chains 0 to 7 on ``core_clk``,
+balanced in length, and chain 8 on ``video_clk``. No chain ends on a synchronizer's first stage. In
 mode ``func``, ``scan_en`` and ``test_mode`` are 0.
 
 Units

@@ -58,7 +58,7 @@ output_pct = [0.0, 50.0]
 scheme = "other"
 from = ["core_rst_n", "video_rst_n"]
 modes = ["shift"]
-reason = "in shift mode the reset synchronizers are bypassed, so the reset pins reach the registers directly (specification, Test mode)"
+reason = "in shift mode the reset synchronizers are bypassed, so the reset pins reach the registers directly; they are held at 1 there (specification, Test mode)"
 
 [[crossing]]
 scheme = "reset"

@@ -18,6 +18,7 @@ read side and the output port run on the video clock (``video_clk``,
 Throughput is one output sample per core clock while the tiles that a block
 needs are resident. A block of 512 samples then takes 512 clocks, and the
 bound is 528, twice the rate that a 1280x720 luma plane at 30 frame/s needs.
+The bound holds from lookahead 2.
 
 .. contents::
    :local:
@@ -178,12 +179,13 @@ length in beats is given in the descriptor. A record is ``3 + n`` beats for
      - ``beats``: length of the compressed tile, 6 to 70 (read only with ``fetch``)
    * -
      - 63:32
-     - ``offset``: byte offset of the compressed tile from the camera's base, 8-byte aligned
+     - ``offset``: byte offset of the compressed tile from the camera's base, 8-byte aligned (read only with ``fetch``)
 
 Other bits are reserved and ignored. A record lists every tile that any tap of
 its block reads, each once, and all within a window of 4x4 tiles whose
-origin is the smallest listed ``tx`` and the smallest listed ``ty``. The
-tile of a record entry ``e`` lies at map index ``(ty - ty0) * 4 + (tx - tx0)``.
+origin is the smallest listed ``tx`` and the smallest listed ``ty``. It may
+also list tiles of that window that no tap reads. The tile of a record entry
+``e`` lies at map index ``(ty - ty0) * 4 + (tx - tx0)``.
 
 Tile residencies
 ^^^^^^^^^^^^^^^^
@@ -398,9 +400,10 @@ order.
 
 The list walker reads the plane's list in order, in bursts of at most 4
 beats, into a ring of 256 beats (the list buffer), and never reads past the
-list's end. The prefetcher reads each tile in one or more bursts of at most
-16 beats. List and tile bursts are interleaved, so list traffic never holds
-the decoder's data for more than 4 beats.
+list's end. A record's beats are freed when its block leaves the block queue.
+The prefetcher reads each tile in one or more bursts of at most 16 beats.
+List and tile bursts are interleaved, so list traffic never holds the
+decoder's data for more than 4 beats.
 
 ``m_axi_rready`` is a register. It falls only when the beats held in the
 7-beat buffer in front of the decoder's input FIFO (4 beats), with those that

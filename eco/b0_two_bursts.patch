@@ -12,10 +12,10 @@ index bca74d7..5165f6a 100644
    the address pins, so the limit also holds the bursts that wait on
    ``m_axi_arready``.
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 22fa5db..8797719 100644
+index cb54f59..936e6d7 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -393,7 +393,7 @@ AXI read master
+@@ -395,7 +395,7 @@ AXI read master
  The engine reads memory through an AXI4 read master with 64-bit data and a
  single ID. ARSIZE is always 8 bytes and ARBURST always INCR, so neither is a
  port. A burst is at most 16 beats (``m_axi_arlen`` at most 15) and never

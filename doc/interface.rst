@@ -319,14 +319,16 @@ crosses a 4 KB boundary.
 * **Order.** Data returns in order. List bursts (1 to 4 beats) read the
   plane's list from its start to its exact end. Tile bursts (up to 16 beats)
   read each tile from its offset, and a tile longer than 16 beats or crossing
-  4 KB is split. When both kinds wait, list and tile bursts alternate. The
-  first list burst is offered 5 clocks after the descriptor's last word is
-  taken, and ``m_axi_arvalid`` stays 0 between planes.
+  4 KB is split. Tiles are read in the order of their fetch entries, and one
+  tile's bursts follow each other among the tile bursts. When both kinds
+  wait, list and tile bursts alternate. The first list burst is offered 5
+  clocks after the descriptor's last word is taken, and ``m_axi_arvalid``
+  stays 0 between planes.
 * **Read channel.** ``m_axi_rready`` is a register and does not depend on
-  ``m_axi_rvalid``. It is 1 whenever the reader's 7-beat buffer has room for
-  every beat that may still arrive, also when no burst is outstanding. It
-  falls only when tile beats back up behind a full decoder input FIFO, and it
-  then holds back list beats too. During a drain it is 1.
+  ``m_axi_rvalid``. It depends only on the fill of the reader's 7-beat
+  buffer, so it can be 0 while no burst is outstanding. It falls only when
+  tile beats back up behind a full decoder input FIFO, and it then holds back
+  list beats too. During a drain it is 1.
 * **Burst end.** A burst ends after ``m_axi_arlen + 1`` beats by the engine's
   own count. ``m_axi_rlast`` must be 1 on exactly that beat.
 * **Errors.** During a plane, a beat with ``m_axi_rresp`` not 0, a wrong
@@ -537,7 +539,7 @@ Collisions
    * - A packet offered during a plane
      - ``cmd_ready`` stays 0. The packet is taken after the plane's last beat is written, or after the drain, and the plane runs on the old settings.
      - `cmd_ready`_
-   * - An error in the cycle in which the plane's last beat is written
+   * - An error in the cycle in which the plane's last beat is written (an error whose ``cmd_error`` rises at the edge that writes the last beat, such as a bad read beat taken two edges before it)
      - The error wins. The last beat is written and reaches the composer, so the plane is complete at the port. ``cmd_error`` rises, ``cmd_done`` does not, and ``cmd_ready`` returns after the drain.
      - A plane ends either done or with an error, never both.
    * - An error in the cycle of any other beat write

@@ -32,7 +32,7 @@ First review
      - Capture after the macro's falling-edge read puts the FIFO write on edge 10
      - serious
      - The macro's input register is a stage of its own and the horizontal sum is registered at the centre, so the FIFO write is on edge 9.
-     - assertion in ``output_packer``, active in every bench run
+     - assertion in ``bank_address``, active in every bench run
    * - DR-4
      - A 640x360 plane walked in full blocks sends 640 beats for rows 360 to 367
      - serious

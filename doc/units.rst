@@ -13,7 +13,7 @@ Top level
 
 .. code-block:: verilog
 
-   module remap #(parameter DECODE_SAMPLES = 4) (
+   module remap #(parameter DECODE_SAMPLES = 2) (
      input         core_clk,      input         core_rst_n,
      input         video_clk,     input         video_rst_n,
      input         scan_en,       input         test_mode,

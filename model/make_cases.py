@@ -314,6 +314,38 @@ def workload_case():
     return case
 
 
+def four_new_tiles_case():
+    case = Case("four_new_tiles", "640x64 luma band minified 2:1 in x from a 1280x800 camera, with tiles fetched "
+                                  "again in every block row, so that every block but a row's first and last brings "
+                                  "in four new tiles")
+    base = CAMERA_BASES[0]
+
+    # the band reads only the camera's top five tile rows, so only they are written
+    case.add_camera(base, make_image(1280, 80, 111))
+    plane = Plane(640, 64, 1280, 800, 0, 0)
+    blocks_x, _ = block_grid(plane)
+    corners = grid_from(lambda u, v: (2.0 + 2 * u, 2.0 + v), plane)
+    tiles = [list_tool.block_tiles(c, 16, plane.src_width, plane.src_height) for c in corners]
+
+    # Each residency ends at a gap in its tile's uses. The list tool would keep some of the tile row
+    # shared with the block row above, and those blocks would bring in only two or three new tiles.
+    residencies = []
+    for tile in sorted(set(tile for block in tiles for tile in block)):
+        for n in [n for n, block in enumerate(tiles) if tile in block]:
+            if residencies and residencies[-1][0] == tile and residencies[-1][1][-1] == n - 1:
+                residencies[-1][1].append(n)
+            else:
+                residencies.append((tile, [n]))
+    records = list_tool.build_records(0, corners, tiles, residencies, case.directories[base], blocks_x)
+    list_tool.check_records(records)
+
+    fetches = [sum(e.fetch for e in record.entries) for record in records]
+    assert all(count == 4 for n, count in enumerate(fetches) if 0 < n % blocks_x < blocks_x - 1), fetches
+    plane = case.with_list(plane, records)
+    case.add_plane(plane, catmull_rom_table(), [base, 0, 0, 0], 4, WORKLOAD_PLANE)
+    return case
+
+
 def edges_case():
     case = Case("edges", "taps clamped at all four plane edges, footprints on tile edges in x and y")
     base = CAMERA_BASES[1]
@@ -598,7 +630,8 @@ def commands_case():
 
 
 CASE_BUILDERS = [workload_case, edges_case, chroma_case, residency_case, slots32_case, slots33_case,
-                 malformed_case, axi_error_case, config_case, commands_case, defaults_case]
+                 malformed_case, axi_error_case, config_case, commands_case, defaults_case,
+                 four_new_tiles_case]
 
 
 # statistics

@@ -129,6 +129,12 @@ coverage:
 mutants:
 	$(SIGNOFF) run signoff/remap.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
+# Block time with four new tiles a block, outside CI and sign-off's bench. It
+# fails above 528 core clocks, as it does at DECODE_SAMPLES 2 (signoff/pending).
+.PHONY: bench-four-new-tiles
+bench-four-new-tiles:
+	sh tb/block_time/run.sh four_new_tiles $(BUILD)/bench/four_new_tiles
+
 # no control output unknown after reset, in Icarus from x
 four-state:
 	sh tb/four_state/run.sh rtl $(BUILD)/fourstate/pass

@@ -1111,7 +1111,7 @@ module remap_tb;
     end else if (test_name == "both_resets") begin
       case_names[0] = "chroma";
       scenario = SCENARIO_BOTH_RESETS;
-    end else begin
+    end else if (!configure_block_time_run()) begin
       fail($sformatf("unknown test %s", test_name));
     end
 
@@ -1165,6 +1165,52 @@ module remap_tb;
     $display("%0d beats checked in %0d core clocks", sink_beats_total, core_cycle);
     $display("BENCH PASS");
     $finish;
+  end
+
+  // block time runs outside sign-off
+
+  // These runs are set up here, after the run, because the B0 ECO patch must find every line
+  // above at its own place.
+  function automatic bit configure_block_time_run();
+    if (test_name != "four_new_tiles")
+      return 1'b0;
+    ready_mode = READY_ALWAYS;
+    latency_min = 16;
+    latency_max = 16;
+    axi_gap_percent = 0;
+    arready_percent = 100;
+    cmd_gap_percent = 0;
+    measure_blocks = 1'b1;
+    print_figure = 1'b1;
+    return 1'b1;
+  endfunction
+
+  // mean block time of each measured plane
+
+  longint plane_block_cycle;
+  longint plane_block_total;
+  int plane_block_count;
+  int plane_block_worst;
+
+  always @(run_blocks) begin
+    longint interval;
+    if (run_blocks == 0) begin
+      plane_block_total = 0;
+      plane_block_count = 0;
+      plane_block_worst = 0;
+    end else begin
+      if (run_blocks >= 4) begin
+        interval = run_block_cycle - plane_block_cycle;
+        plane_block_total = plane_block_total + interval;
+        plane_block_count = plane_block_count + 1;
+        if (interval > longint'(plane_block_worst))
+          plane_block_worst = int'(interval);
+      end
+      plane_block_cycle = run_block_cycle;
+      if (run_length == entry_beats[run_lowest] && plane_block_count > 0)
+        $display("plane %0d block_cycles: mean %0.1f, worst %0d, over %0d blocks", entry_plane[run_lowest],
+                 real'(plane_block_total) / plane_block_count, plane_block_worst, plane_block_count);
+    end
   end
 
 endmodule

@@ -27,7 +27,7 @@ First review
      - 64-bit list beats written as two words hold the R channel, so a 16-tile block with 4 new tiles takes 536 clocks
      - serious
      - Each beat goes to both list macros in one clock; list bursts are at most 4 beats and interleave with tile bursts; the decoder has a 4-beat input FIFO.
-     - bench run ``workload`` (``FIGURE block_cycles``)
+     - bench run ``workload``, with at most two new tiles a block at lookahead 4 and AXI first-beat latency 30 (``FIGURE block_cycles``, 513); bench run ``four_new_tiles``, blocks of up to 6 tiles with four new tiles each at lookahead 4 and latency 16 (``make bench-four-new-tiles``), takes 1,535 clocks and is listed as open
    * - DR-3
      - Capture after the macro's falling-edge read puts the FIFO write on edge 10
      - serious

@@ -594,8 +594,16 @@ Planned size
 ------------
 
 The decoder decodes ``DECODE_SAMPLES`` samples per clock, a synthesis
-parameter of 2, 4 or 8. The design uses 2, its smallest value, at which the
-block time of the sustained workload is still within 528 clocks. The
+parameter of 2, 4 or 8. The design uses 2, its smallest value, at which a tile
+decodes in 256 clocks. The block time is then within 528 clocks only while a
+block brings in at most two new tiles. The sustained workload is built to that
+bound and run at lookahead 4 with an AXI first-beat latency of 30 clocks, where
+its worst block takes 513 clocks (testbench run ``workload``). At
+``DECODE_SAMPLES`` 2, blocks that bring in two new tiles keep the bound from
+lookahead 3, and at the reset value of 2 the workload's worst block takes 649
+clocks (runs, Four new tiles a block). Blocks that bring in four new tiles take
+1,535 clocks at worst and 1,017.4 on average at lookahead 4 and a latency of 16
+clocks (testbench run ``four_new_tiles``), a miss that is listed as open. The
 requirements estimate the block at about 36,000 standard cells, an estimate
 that assumed 0.47 mm2 of cell area. At a decoder width of 2 the synthesized
 netlist has 49,531 cells in 0.43 mm2 (runs, RTL freeze), so the cell area is

@@ -78,7 +78,11 @@ Runs
 ----
 
 A run is selected with ``+test=<run>``. ``+case=<case>`` replaces the run's
-case and ``+seed=<n>`` changes the random choices of the models.
+case and ``+seed=<n>`` changes the random choices of the models. Sign-off runs
+every run in the table but ``four_new_tiles``, which ``make
+bench-four-new-tiles`` builds and runs alone (``tb/block_time/run.sh``). That
+target prints the run's block time and fails when the run fails or the figure
+is above 528.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +95,11 @@ case and ``+seed=<n>`` changes the random choices of the models.
    * - ``workload``
      - ``workload``
      - ``out_ready`` always 1, AXI first-beat latency 30 core clocks, no gaps; after block 0 and a block 1 with no new tiles, at most two new tiles a block
-     - exact output; prints ``FIGURE block_cycles``, the largest number of core clocks between the ``out_last`` beats of consecutive blocks from block 2 on, and fails above 528
+     - exact output; prints ``FIGURE block_cycles``, the largest number of core clocks between the ``out_last`` beats of consecutive blocks from block 2 on, and fails above 528; prints the mean and worst of each plane
+   * - ``four_new_tiles``
+     - ``four_new_tiles``
+     - as ``workload``, but with AXI first-beat latency 16; four new tiles in every block but a row's first and last, at lookahead 4
+     - as ``workload``; not a sign-off run, and at ``DECODE_SAMPLES`` 2 it fails (listed as open)
    * - ``edges``
      - ``edges``
      - random ``out_ready``, latency 8 to 60, the next plane's words offered only after the plane ends

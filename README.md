@@ -47,7 +47,7 @@ ECO's project steps and its sign-off (B0 ECO, below).
 
 | Target (specification) | Limit | A0: `a0-13` (`r13`, `5e1344e`) | B0: `b0-8` (`r13`, `5e1344e`) | B0 ECO: `eco-1` (`de9771b`, on `b0-8`) | Source |
 |---|---|---|---|---|---|
-| Block time, sustained workload | at most 528 core clocks | 513 | 513 | 513 (two bursts) | sign-off `bench` |
+| Block time, sustained workload at `DECODE_SAMPLES` 2, with at most two new tiles a block, lookahead 4 and AXI first-beat latency 30 | at most 528 core clocks | 513, and 1,535 (mean 1,017.4) with four new tiles a block, open | 513, and as A0 with four new tiles a block (same RTL) | 513 (two bursts), and 1,536 (mean 1,017.4) with four new tiles a block, open | sign-off `bench`; four new tiles a block at lookahead 4 and latency 16: `make bench-four-new-tiles` (runs, Four new tiles a block) |
 | Setup slack, both modes, all corners | not negative | +0.264 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | sign-off `slack` |
 | Hold slack, both modes, all corners | not negative | +0.072 ns (ff_n40C_1v95) | +0.054 ns (ff_n40C_1v95) | +0.054 ns (ff_n40C_1v95) | sign-off `slack` |
 | Core clock insertion delay (late derate) | at most 3.5 ns | 3.223 ns at ss_100C_1v60, 1.838 at tt, 1.231 at ff | 3.015, 1.714, 1.150 ns | 3.015, 1.713, 1.150 ns | `make clock-report`, `b0-clock-report` |

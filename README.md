@@ -72,10 +72,11 @@ ECO's project steps and its sign-off (B0 ECO, below).
 Timing and the clock figures rest on the SRAM macros' typical-only timing
 view (with 10% derates) and are estimates. The clock report judges the
 insertion delay with the constraints' late derate, the conservative reading.
-Mutants 6, 18 and 27 survive sign-off's mutation check: 6 and 18 are argued
-to have no effect at the ports in doc/testbench.rst, and 27, which no run of
-the top-level bench reaches, is killed by the unit bench of the position walk
-(`make unit-interp-fault`), which sign-off's check does not run.
+Mutants 6, 18 and 27 survive sign-off's mutation check in these runs: 6 and
+18 are argued to have no effect at the ports in doc/testbench.rst, and 27,
+which no run of the top-level bench reaches, is killed by the unit bench of
+the position walk (`make unit-interp-fault`), which sign-off's check does not
+run. On the current RTL sign-off draws that mutant as number 28.
 
 ## B0 ECO
 
@@ -128,10 +129,22 @@ five and a quarter hours, and should start at the beginning of a session.
 
 ## Status
 
+The sources on main have changed since the released layouts in two ways
+that every outline takes: the prefetcher's block queue writes the entry of
+the record under parse only in the clock that starts the record (at
+lookahead 8, with eight blocks queued behind one loading tile, a waiting
+parser overwrote the head entry and the plane ended in `cmd_error`; bench
+case `residency`, third plane), and the shift constraints hold both reset
+pins at 1, as the specification's Test mode now requires, with the reset
+pins' exceptions in `func` and the flow only. Every layout figure in this
+README comes from the earlier sources. A0, B0 and the B0 ECO have not yet
+been laid out or signed off from the current ones; a released design builds
+from its tag.
+
 Closed: every target of the specification on both outlines, in one
 `make signoff` of the release commit `5e1344e` (release 1.0), with
-sign-off's release bars. The RTL is frozen at commit `05af42b` (runs, RTL
-freeze). `make signoff` builds both outlines and the B0 ECO from a clean
+sign-off's release bars. The RTL was frozen at commit `05af42b` (runs, RTL
+freeze) for release 1.0. `make signoff` builds both outlines and the B0 ECO from a clean
 checkout: A0 to placement, then A0 and B0 (the narrower outline, from A0's
 placed netlist) side by side through scan chains, the buffered H-tree of the
 core clock, routing, a post-route clock balance with setup and hold repair
@@ -140,8 +153,8 @@ as soon as its layout is done, the project's checks, the hand-off views and
 every sign-off check, the ECO's after its patched copy, reference synthesis
 and stage on B0's routed database, with at most two sign-off runs at once
 (B0's after the ECO's checks, the ECO's after A0's).
-It ends with one line of result for each. `tb/pending` and
-`signoff/pending` have no open items.
+It ends with one line of result for each. `signoff/pending` lists one open
+item, the block time of four new tiles a block (targets, above).
 
 The B0 ECO passes sign-off and its project steps on `b0-8`'s database (run
 `eco-1`, above), with its own goals met, and its project steps in the clean
@@ -159,7 +172,11 @@ After release 1.0). Neither changes a routed result of A0 or B0: the LEF
 step comes after the layout, and the delay cell step moves nothing when no
 delay cell is added, which no routed run has done.
 
-Open, none of them a target miss:
+Open:
+- The block time of four new tiles a block at `DECODE_SAMPLES` 2: 1,535 core
+  clocks at worst, over 528 (`signoff/pending`; targets, above).
+- A0, B0 and the B0 ECO from the current sources: not laid out, not signed
+  off.
 - Release 1.1: no clean-checkout `make signoff SIGNOFF_FLAGS=--release` has
   passed for A0, B0 and the ECO in one run, and `v1.1` is not tagged. In
   run `r14` the ECO's sign-off run was stopped for want of memory; the
@@ -208,11 +225,12 @@ reruns nothing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, the test of the flow's input copy and its fault run, model self-tests, case regeneration check, the slot unit bench, the position walk unit bench and its run against a copy with mutant 27 (which must fail), the four-state bench and its fault run, `signoff run --only lock,design,coverage` and `--only lock,design,bench,mutants`, the ECO configuration's `--only lock,design,bench` on the patched copy, the patched bench on the released RTL (which must fail on the outstanding count alone) and the patch check's fault run, the flow through placement with its checks and the floorplan and chain check, that check on a database with one bank turned over, on one with a delay cell 40 um from its macro pin and on one with a chain opened (all must fail), the post-route step that places a new delay cell beside its macro pin register, run on that delay cell (the check must then pass, with 2 um of the reach left) and with the old placement (which must fail), the ECO's search and rewiring on the placed database and on its own result (which must find nothing), the scan shift simulation and its fault run, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lint, the test of the flow's input copy and its fault run, model self-tests, case regeneration check, the slot unit bench, the position walk unit bench and its run against a copy with the position walk mutant (which must fail), the four-state bench and its fault run, `signoff run --only lock,design,coverage` and `--only lock,design,bench,mutants`, the ECO configuration's `--only lock,design,bench` on the patched copy, the patched bench on the released RTL (which must fail on the outstanding count alone) and the patch check's fault run, the flow through placement with its checks and the floorplan and chain check, that check on a database with one bank turned over, on one with a delay cell 40 um from its macro pin and on one with a chain opened (all must fail), the post-route step that places a new delay cell beside its macro pin register, run on that delay cell (the check must then pass, with 2 um of the reach left) and with the old placement (which must fail), the ECO's search and rewiring on the placed database and on its own result (which must find nothing), the scan shift simulation and its fault run, and `signoff run --early` on the placed database |
 | `make signoff` | everything from the sources to GDS for both outlines and the B0 ECO: A0 through placement, then A0 and B0 (from A0's placed netlist) side by side to GDS; then, side by side for A0 (once A0 is routed), B0 and the ECO (once B0 is routed; the ECO first builds its patched copy and reference netlist and runs its stage on B0's routed database), the floorplan and chain check on the routed database, the scan shift simulation on the final netlist, the clock report at three corners, the hand-off views with their checks, and every sign-off check, with A0's four-state bench, clock report fault run and hand-off fault runs, B0's outline fault run and pin comparison with its fault run, and the ECO's pin comparison; each outline's sign-off run comes after its checks, B0's also after the ECO's checks and the ECO's after A0's sign-off run, so that at most two go at once; it ends with one line of result for each |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, with every sign-off run under the release bars (every check, nothing open) |
 | `signoff run signoff/remap.toml --record` | the whole sign-off on a built tree, writing its figures to `runs/signoff.csv`, which the `record` check compares later runs with |
 | `make bench`, `make mutants` | the testbench, and the testbench with mutants, under sign-off |
+| `make bench-four-new-tiles` | outside CI: the bench on the case `four_new_tiles` (lookahead 4, AXI first-beat latency 16), which fails while a block takes over 528 core clocks; it fails today, the open item of `signoff/pending` |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make place`, `make cts`, `make route`, `make finish` | the flow up to placement, the clock trees, routing, and fill with GDS, under `build/flow` |
 | `make reroute-test`, `make reroute-test-fault` | on the built routed database, outside CI: 20 nets rerouted in a session of its own must leave no marker; on a copy written again after an extraction the test must fail (DRT-1010) |
@@ -228,13 +246,13 @@ reruns nothing.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; the top is `remap` |
-| `tb/` | top-level testbench, the slot and position walk unit benches, the four-state bench, the scan shift bench, and the open items |
+| `tb/` | top-level testbench, the slot and position walk unit benches, the four-state bench, the scan shift bench, the block time run of four new tiles a block |
 | `model/` | reference model, tile codec, list tool, case generator, Murphi models |
 | `eco/` | the B0 ECO: the patch, its copy and reference synthesis, the ECO stage, its repair and its scratch routing session |
 | `tests/` | generated bench cases, the faults that the project's checks must catch, the test of the flow's input copy, the run of the delay cell step on the placed database and the reroute test of a routed database |
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow |
 | `flow/` | flow settings and Tcl scripts for each stage |
 | `scripts/` | run-time macro views, the floorplan and chain check, the clock report, the hand-off views, the slots that keep full sign-off runs to two at once |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface description, unit interfaces, floorplan, power grid and clock trees, slot protocol models, testbench, design review |
 | `runs/` | run table, run records and the recorded sign-off figures (`signoff.csv`) |

@@ -55,12 +55,6 @@ output_pct = [0.0, 50.0]
 
 # clock domain crossings
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "video_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers are bypassed, so the reset pins reach the registers directly; they are held at 1 there (specification, Test mode)"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage"]

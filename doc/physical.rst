@@ -409,10 +409,13 @@ B0 outline
 
 For the B0 stepping a full-height strip at the east edge goes to the
 neighbouring block. The B0 core keeps the A0 core's west edge, height and die
-margins, and only its east edge moves. Its width is the smallest whole number
-of sites at which the synthesized cell and macro area, the measure that gives
-A0 its 42.92%, takes at most 48% of the core (``b0_utilization``).
-``remap::b0_core_width`` in ``flow/setup.tcl`` holds this rule for both
+margins, and only its east edge moves. Its width is 7,371 sites, the
+smallest whole number of sites at which the synthesized cell and macro area
+of release 1.0, the measure that gives A0 its 42.92%, took at most 48% of the
+core (``b0_utilization``). A later netlist keeps this width, so that the
+delivered outline and its east pins stay where they are, and the floorplan
+check holds its utilization within half a point of 48%.
+``remap::b0_core_width`` in ``flow/setup.tcl`` gives the width to both
 ``flow/floorplan_b0.tcl`` and the floorplan check.
 
 ===========================================  ======================================================

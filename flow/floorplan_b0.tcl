@@ -33,7 +33,7 @@ foreach lib [[ord::get_db] getLibs] {
   if {$site ne "NULL"} break
 }
 set site_width [remap::microns [$site getWidth]]
-set core_width [remap::b0_core_width [expr {$cell_area + $macro_area}] $core_height $site_width]
+set core_width [remap::b0_core_width $site_width]
 set core_x1 [expr {$core_x0 + $core_width}]
 if {$core_x1 + $remap::margin_x <= $remap::b0_limit_x} {
   error "b0 outline: the die ends at x = [expr {$core_x1 + $remap::margin_x}] um, inside the pin limit of $remap::b0_limit_x um"

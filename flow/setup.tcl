@@ -2,6 +2,7 @@ namespace eval remap {
   # outline
   variable utilization 0.43
   variable b0_utilization 0.48
+  variable b0_core_sites 7371
   variable margin_x 10.12
   variable margin_y 10.88
   variable b0_limit_x 3300.0
@@ -282,11 +283,13 @@ proc remap::ports {pattern} {
   return [lsort -dictionary $names]
 }
 
-# B0 core width: the fewest whole sites at which the synthesized cell and
-# macro area takes at most b0_utilization of a core of the given height
-proc remap::b0_core_width {area core_height site_width} {
-  variable b0_utilization
-  return [expr {ceil($area / ($b0_utilization * $core_height) / $site_width) * $site_width}]
+# B0 core width: the sites of the delivered outline, the fewest at which the
+# synthesized area of release 1.0 took at most b0_utilization of the core. A
+# later netlist keeps them, so that the east edge and its pins stay where the
+# neighbour expects them.
+proc remap::b0_core_width {site_width} {
+  variable b0_core_sites
+  return [expr {$b0_core_sites * $site_width}]
 }
 
 # buffers that flow/scan_chains.tcl adds with the chains

@@ -46,10 +46,9 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
   set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
 
-# B0 outline: the same height, and the fewest whole sites at which the
-# synthesized area takes at most b0_utilization of the core
+# B0 outline: the same height and the delivered width
 set site_width [remap::microns [[[lindex [$block getRows] 0] getSite] getWidth]]
-set b0_core_width [remap::b0_core_width $synth_area $core_height $site_width]
+set b0_core_width [remap::b0_core_width $site_width]
 set b0_core_x1 [expr {$core_x0 + $b0_core_width}]
 set b0_die_x1 [expr {min($b0_core_x1 + $remap::margin_x, $remap::b0_limit_x)}]
 puts [format "note  B0 core %.2f um wide (%d sites), ending at x = %.2f um, west, north and south pins stay within x = %.1f um" \

@@ -322,3 +322,23 @@ SRAM macros' typical-only timing view and are estimates.
      - sign-off: 0
      - 4 nets rerouted, no cell added, removed or moved
      - Release 1.1
+   * - ``a0-15``, ``b0-10``, ``eco-3`` (``r15``)
+     - ``9ba06f1``
+     - release run of release 1.1: clean clone, empty home folder, ``make signoff FLOW_CORES=7 SIGNOFF_FLAGS=--release``: A0, B0 and the ECO to GDS, every project step passed (``remap: 10 passed``, ``remap_b0: 8 passed``, ``remap_b0_eco: 8 passed``, 0 failed); ``SIGNOFF PASS remap``, ``remap_b0`` and ``remap_b0_eco`` under the release bars, every figure as r13's and ``eco-1``'s; 226 minutes
+     - +0.264 (A0), +0.093 (B0, ECO), sign-off, ``func``, ss
+     - 
+     - +0.072 (A0), +0.054 (B0, ECO), ff
+     - 
+     - sign-off: 0 (all three)
+     - as r13; the ECO 4 nets rerouted, no cell added, removed or moved
+     - Release 1.1
+   * - ``a0-16``, ``b0-11`` (``d16``)
+     - ``dd34c0d``
+     - the mended sources (runs, Mended sources), ``make signoff FLOW_CORES=7`` in a clone: A0 through global route, B0 through placement when recorded; not ended
+     - +0.005 (A0, global route, flow's repair)
+     - 
+     - 
+     - 0 (A0)
+     - 
+     - 49,101 after synthesis
+     - Mended sources

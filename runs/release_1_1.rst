@@ -2,10 +2,65 @@ Release 1.1
 ===========
 
 Release 1.1 adds the B0 ECO (runs, B0 ECO) to the two outlines of release
-1.0. It is not made yet: its first release run, ``r14``, built A0, B0 and
-the ECO from a clean clone and signed off A0 and B0 under the release bars,
-but the ECO's sign-off run was stopped by the kernel when the machine ran
-out of memory, so the run failed and ``v1.1`` was not tagged.
+1.0. It is commit ``9ba06f1``, tagged ``v1.1``: its release run, ``r15``,
+built A0, B0 and the ECO from a clean clone and signed off all three under
+the release bars. The first release run, ``r14``, had failed when the kernel
+stopped the ECO's sign-off run for want of memory.
+
+Run ``r15``
+-----------
+
+A clean clone of ``9ba06f1`` under an empty home folder, with only ``PATH``,
+``PDK_ROOT``, ``PYTHON_EXE`` and ``FLOW_HOME`` set, on a machine that had
+kept nothing of earlier builds:
+
+.. code-block:: text
+
+   make signoff FLOW_CORES=7 SIGNOFF_FLAGS=--release
+
+It started at 17:27. A0 was placed by 17:35 and had its global route at
+17:48; its routing stage ended at 19:13 and B0's at 19:55. A0's checks ended
+at 19:45, B0's at 20:20 and the ECO's, with its patched copy, reference
+synthesis and stage on B0's routed database, at 20:23. The sign-off runs
+followed in the order that ``make signoff`` now gives them: A0's from 19:45
+to 20:30, B0's from 20:23 to 21:06 and the ECO's from 20:30 to 21:13, so no
+more than two ran at once. make ended at 21:13 without an error, 226 minutes
+after the start. A CI run, benches of later work, a sign-off subset on
+A0's routed database and, from 19:19, a layout run of later sources ran on
+the machine beside it; the later layout run was held from sign-off until
+r15 had ended.
+
+.. code-block:: text
+
+   SIGNOFF PASS remap: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS remap_b0: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS remap_b0_eco: 31 passed; not applicable: lock, levels, faults
+   remap: 10 passed, 0 failed
+   remap_b0: 8 passed, 0 failed
+   remap_b0_eco: 8 passed, 0 failed
+
+Each ``report.json`` gives ``"release": true``. Every figure of the three
+reports that the README's targets table and ``runs/signoff.csv`` give equals
+that of r13 (A0 and B0) and of ``eco-1`` (the ECO): setup slack +0.264 ns
+(A0) and +0.093 ns (B0 and the ECO) in ``func`` at ss_100C_1v60, hold slack
++0.072 and +0.054 ns at ff_n40C_1v95, power 159.7, 158.2 and 158.4 mW, IR
+drop 0.59%, 0.52% and 0.52%, 49,531 synthesized cells and 68,894 and 69,146
+placed. The ECO's ``goals`` found 0 cells moved, added and removed and 4
+nets rerouted, and its ``record`` every figure within its tolerance of
+``eco-1``'s. The ECO's stage on ``b0-10`` found the same gate and rewired
+the same two pins as ``eco-1`` and ``eco-2``:
+
+.. code-block:: text
+
+   eco: _50842_ (sky130_fd_sc_hd__nand3_1 at 868940 1009120) drives _13807_ = u_axi_reader.queue_count != 4, inputs A {1 0} B {0 0} C {2 1}
+   eco: _50842_ now drives u_axi_reader.queue_count != 2, inputs A {1 1} B {0 0} C {2 0}
+   eco routed: through the changed nets, setup 3.438 ns, hold 0.390 ns, transition slack 0.230 ns
+   eco: no repair needed, no cell added, removed or moved
+
+The run's layouts are ``a0-15``, ``b0-10`` and ``eco-3``. ``lock`` is not
+applicable in a clone outside the main checkout; there ``signoff lock``
+finds the project's copy of the limits equal to the lock. The stage logs
+were not compared line by line with r14's, whose build was not kept.
 
 Run ``r14``
 -----------
@@ -113,8 +168,8 @@ within their tolerance of ``eco-1``'s) passed among them; setup slack is
 +0.093 ns and hold slack +0.054 ns, as ``eco-1``'s. This is not a release:
 it is a second make in a build folder, not part of one clean-checkout run.
 
-What changed for the next release run
--------------------------------------
+What changed after ``r14``
+--------------------------
 
 ``make signoff`` now starts A0's checks as soon as A0 is routed, while B0 is
 still being routed, and B0's and the ECO's once B0 is routed. Each outline's
@@ -144,11 +199,11 @@ tools up to 8 GB more.
 By r14's times (each outline's checks about 40 minutes, each sign-off run
 about 65), A0's sign-off run would take 07:18 to 08:25 and B0's 08:07 to
 09:13, after the ECO's checks; the ECO's would start at 08:25 and end about
-09:25, so that the whole run would take about five and a quarter hours. It
-has not been run in this form.
+09:25, so that the whole run would take about five and a quarter hours.
+Run ``r15`` took three and three quarter hours in this form.
 
 Open
 ----
 
-- Release 1.1: a clean-checkout ``make signoff SIGNOFF_FLAGS=--release``
-  that passes for A0, B0 and the ECO, and the tag ``v1.1``.
+None for release 1.1. The sources on main have changed since ``9ba06f1``
+(runs, Mended sources), so a later release lays the outlines out again.

@@ -20,6 +20,30 @@ the output FIFO beside the east pins. Nets between the channel and the bank
 rows pass through the gaps between the banks and between the two list buffer
 macros.
 
+## Release 1.1
+
+**Release 1.1 is commit `9ba06f1`, tagged `v1.1`. A0, B0 and the B0 ECO are
+signed off in one run.** One `make signoff FLOW_CORES=7
+SIGNOFF_FLAGS=--release` from a clean clone of that commit with an empty
+home folder (run `r15`; runs, Release 1.1) built A0 (`a0-15`), B0 (`b0-10`)
+and the ECO (`eco-3`) from the sources in 226 minutes:
+
+```
+SIGNOFF PASS remap: 30 passed; not applicable: lock, frozen, levels, faults
+SIGNOFF PASS remap_b0: 31 passed; not applicable: lock, levels, faults
+SIGNOFF PASS remap_b0_eco: 31 passed; not applicable: lock, levels, faults
+remap: 10 passed, 0 failed
+remap_b0: 8 passed, 0 failed
+remap_b0_eco: 8 passed, 0 failed
+```
+
+In r15's reports the figures of the targets table below that were read
+(block time of the workload, slack, power, IR drop, cell counts, die, the
+ECO's goals, clock insertion, skew and register clock pin slew, utilization,
+scan shift) are those that the table gives: A0 and B0 as in release 1.0's
+run `r13`, and the ECO as in run `eco-1`. The four-new-tile block time
+comes from its own bench run.
+
 ## Release 1.0
 
 **Release 1.0 is commit `5e1344e`, tagged `v1.0`. Both outlines are signed
@@ -41,9 +65,10 @@ remap_b0: 8 passed, 0 failed
 
 The A0 and B0 figures below come from that run and commit: sign-off's report
 of each outline, the clock reports and the floorplan checks of the same
-build. The B0 ECO column comes from run `eco-1`, which is not a release run:
-the ECO stage of commit `de9771b` on `b0-8`'s routed database, with the
-ECO's project steps and its sign-off (B0 ECO, below).
+build. The B0 ECO column comes from run `eco-1`: the ECO stage of commit
+`de9771b` on `b0-8`'s routed database, with the ECO's project steps and its
+sign-off (B0 ECO, below). Release 1.1's run `r15` gave the same figures in
+all three columns.
 
 | Target (specification) | Limit | A0: `a0-13` (`r13`, `5e1344e`) | B0: `b0-8` (`r13`, `5e1344e`) | B0 ECO: `eco-1` (`de9771b`, on `b0-8`) | Source |
 |---|---|---|---|---|---|
@@ -112,38 +137,31 @@ database, the pin comparison with A0, the scan shift simulation of its final
 netlist, the clock report at three corners and `make handoff-b0-eco`, whose
 pin file equals B0's. Its figures are in `runs/signoff.csv`.
 
-Release 1.1 is not made yet (runs, Release 1.1). Its first release run,
-`r14` (a clean clone of `314e8fc`, `make signoff FLOW_CORES=7
-SIGNOFF_FLAGS=--release`), built A0 and B0 again exactly as r13 had and the
-ECO with the same wires as `eco-1`, and passed every project step of the
-three, and signed off A0 and B0 under the release bars with every figure
-as r13's, but the kernel stopped the ECO's sign-off run when the
-three sign-off runs side by side took the machine's 47 GB. Run again alone
-in r14's build folder afterwards (run `r14e`, not a release), the ECO's
-sign-off run under the release bars gave `SIGNOFF PASS remap_b0_eco: 31
-passed; not applicable: lock, levels, faults`. `make signoff`
-now starts each outline's checks once its own layout is done and orders the
-sign-off runs so that at most two go at once (B0's after the ECO's checks,
-the ECO's after A0's sign-off run); by r14's times such a run takes about
-five and a quarter hours, and should start at the beginning of a session.
+Release 1.1 signs off the ECO with A0 and B0 in one clean-checkout run,
+`r15` (above). An earlier release run, `r14`, failed when three sign-off
+runs side by side took the machine's memory; `make signoff` now keeps them
+to two at once (runs, Release 1.1).
 
 ## Status
 
-The sources on main have changed since the released layouts in two ways
-that every outline takes: the prefetcher's block queue writes the entry of
+The sources on main have changed since release 1.1 in three ways that every
+outline takes: the prefetcher's block queue writes the entry of
 the record under parse only in the clock that starts the record (at
 lookahead 8, with eight blocks queued behind one loading tile, a waiting
 parser overwrote the head entry and the plane ended in `cmd_error`; bench
 case `residency`, third plane), and the shift constraints hold both reset
 pins at 1, as the specification's Test mode now requires, with the reset
-pins' exceptions in `func` and the flow only. Every layout figure in this
-README comes from the earlier sources. A0, B0 and the B0 ECO have not yet
-been laid out or signed off from the current ones; a released design builds
-from its tag.
+pins' exceptions in `func` and the flow only. B0 keeps its delivered width
+of 7,371 core sites rather than deriving it again from each netlist, since
+the mended netlist would have given one site less. Every layout figure in
+this README comes from release 1.1's sources. A0, B0 and the B0 ECO have not
+yet been laid out to the end or signed off from the current ones (runs,
+Mended sources); a released design builds from its tag (`git checkout
+v1.1`, then `make signoff`).
 
-Closed: every target of the specification on both outlines, in one
-`make signoff` of the release commit `5e1344e` (release 1.0), with
-sign-off's release bars. The RTL was frozen at commit `05af42b` (runs, RTL
+Closed: every target of the specification on both outlines and the B0 ECO,
+in one `make signoff` of the release commit `9ba06f1` (release 1.1), with
+sign-off's release bars, but the block time of four new tiles a block. The RTL was frozen at commit `05af42b` (runs, RTL
 freeze) for release 1.0. `make signoff` builds both outlines and the B0 ECO from a clean
 checkout: A0 to placement, then A0 and B0 (the narrower outline, from A0's
 placed netlist) side by side through scan chains, the buffered H-tree of the
@@ -156,9 +174,7 @@ and stage on B0's routed database, with at most two sign-off runs at once
 It ends with one line of result for each. `signoff/pending` lists one open
 item, the block time of four new tiles a block (targets, above).
 
-The B0 ECO passes sign-off and its project steps on `b0-8`'s database (run
-`eco-1`, above), with its own goals met, and its project steps in the clean
-checkout run `r14`. `runs/signoff.csv` holds the
+`runs/signoff.csv` holds the
 figures of `a0-13` and `b0-8` (run `rec13`; runs, After release 1.0) and of
 `eco-1`.
 
@@ -177,11 +193,6 @@ Open:
   clocks at worst, over 528 (`signoff/pending`; targets, above).
 - A0, B0 and the B0 ECO from the current sources: not laid out, not signed
   off.
-- Release 1.1: no clean-checkout `make signoff SIGNOFF_FLAGS=--release` has
-  passed for A0, B0 and the ECO in one run, and `v1.1` is not tagged. In
-  run `r14` the ECO's sign-off run was stopped for want of memory; the
-  change to `make signoff` that keeps two sign-off runs at most has not yet
-  run in a release run.
 - Detailed routing cannot run on B0's routed database as loaded in a session
   of its own: it stops on RESET_B pins of untouched reset nets (DRT-1231),
   even with four arbitrary nets to route and on the routing stage's own

@@ -611,8 +611,9 @@ clocks (runs, Four new tiles a block). Blocks that bring in four new tiles take
 clocks (testbench run ``four_new_tiles``), a miss that is listed as open. The
 requirements estimate the block at about 36,000 standard cells, an estimate
 that assumed 0.47 mm2 of cell area. At a decoder width of 2 the synthesized
-netlist has 49,531 cells in 0.43 mm2 (runs, RTL freeze), so the cell area is
-below the estimate's and the cell count above it, because the sky130hd
+netlist had 49,531 cells in 0.43 mm2 at the RTL freeze (runs, RTL freeze),
+and has 49,101 with the block queue mended (runs, Mended sources), so the
+cell area is below the estimate's and the cell count above it, because the sky130hd
 mapping uses more and smaller cells. The planned size is therefore about
 49,500 cells. The sign-off limits judge the size against a basis of 72,000
 cells, twice the estimate, since synthesis settings alone move a count by

@@ -108,6 +108,9 @@ A0 global route, overflow              0                    0
 A0 global route, setup after repair    +0.003 ns            +0.005 ns
 B0 placed, core_clk WNS                +1.801 ns            +0.672 ns
 B0 placed, video_clk WNS               +1.978 ns            +2.158 ns
+B0 global route, overflow              0                    0
+B0 global route, setup after repair    +0.003 ns            +0.019 ns
+B0 global route, hold after repair     -0.001 ns            +0.024 ns
 =====================================  ===================  ===================
 
 Placed slack is the flow's report at ss_100C_1v60 with ideal clocks, and the

@@ -191,8 +191,19 @@ delay cell is added, which no routed run has done.
 Open:
 - The block time of four new tiles a block at `DECODE_SAMPLES` 2: 1,535 core
   clocks at worst, over 528 (`signoff/pending`; targets, above).
-- A0, B0 and the B0 ECO from the current sources: not laid out, not signed
-  off.
+- A0, B0 and the B0 ECO from the current sources: not laid out to the end,
+  not signed off (runs, Mended sources).
+- The case `four_new_tiles` has blocks of four to six tiles, not the 16-tile
+  blocks of the design review's DR-2, and fetches tiles again in every block
+  row.
+- Neither the Murphi model of the prefetch pipeline, which builds a block
+  outside a queue, nor the slot unit bench, which never fills the eight-entry
+  block queue, could show the lookahead 8 fault; neither was changed.
+- The interface's row "A full list ring" says that records are kept for open
+  blocks; they are freed when their block leaves the block queue.
+- The B0 ECO patch must find every line at its own place (`eco/source.mk`
+  refuses an offset), so a bench or document edit above a hunk needs the
+  hunk written again.
 - Detailed routing cannot run on B0's routed database as loaded in a session
   of its own: it stops on RESET_B pins of untouched reset nets (DRT-1231),
   even with four arbitrary nets to route and on the routing stage's own

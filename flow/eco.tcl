@@ -63,14 +63,21 @@ proc eco_slew_violations {{held 0}} {
   foreach line $lines {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} continue
+    } else {
       set pin [get_ports -quiet $name]
+      if {[llength $pin] != 1} {
+        error "eco: no single pin or port $name in the transition report"
+      }
+      # The timer gives no net of a port (STA-0100 on scan_out[0] in B0 of
+      # run d16), so the port's net is found by its name, which it keeps.
+      set net [get_nets -quiet [get_full_name $pin]]
+      if {[llength $net] != 1} {
+        error "eco: no net named after port $name"
+      }
     }
-    if {[llength $pin] != 1} {
-      error "eco: no single pin or port $name in the transition report"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] != 1} continue
     # the database keeps bus bits escaped (a\[0\]), so a net is found by
     # its object and not by the timer's name: by name, run r11 skipped
     # every net and driver named with a bus bit

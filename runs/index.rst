@@ -334,11 +334,11 @@ SRAM macros' typical-only timing view and are estimates.
      - Release 1.1
    * - ``a0-16``, ``b0-11`` (``d16``)
      - ``dd34c0d``
-     - the mended sources (runs, Mended sources), ``make signoff FLOW_CORES=7`` in a clone: A0 through global route, B0 through placement when recorded; not ended
-     - +0.005 (A0, global route, flow's repair)
+     - the mended sources (runs, Mended sources), ``make signoff FLOW_CORES=7`` in a clone: A0 through its routing stage; B0's routing stage stopped at its transition repair (STA-0100 on the port ``scan_out[0]``, mended in ``d83965d``, not run again)
+     - +0.150 (A0, routing stage's extraction)
      - 
-     - 
-     - 0 (A0)
-     - 
+     - +0.087 (A0, routing stage's extraction)
+     - 0 (A0, B0)
+     - 0 markers (A0)
      - 49,101 after synthesis
      - Mended sources

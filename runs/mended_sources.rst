@@ -111,7 +111,29 @@ B0 placed, video_clk WNS               +1.978 ns            +2.158 ns
 B0 global route, overflow              0                    0
 B0 global route, setup after repair    +0.003 ns            +0.019 ns
 B0 global route, hold after repair     -0.001 ns            +0.024 ns
+A0 routing stage, markers              0                    0
+A0 routing stage, setup / hold         +0.241 / +0.072 ns   +0.150 / +0.087 ns
+A0 routing stage, slew violations      0                    0
 =====================================  ===================  ===================
 
-Placed slack is the flow's report at ss_100C_1v60 with ideal clocks, and the
-global-route figure is the flow's own repair at that stage.
+Placed slack is the flow's report at ss_100C_1v60 with ideal clocks, the
+global-route figures are the flow's own repair at that stage, and the routing
+stage's are its last line on its own extraction (``eco after the antenna
+rounds``). A0's routing stage ended at 22:47.
+
+B0's routing stage stopped at its transition repair, once the output port
+``scan_out[0]`` was among the 205 pins over the limit:
+
+.. code-block:: text
+
+   eco setup repaired: worst hold 0.057 ns, worst setup 0.280 ns, 205 slew violations
+   [ERROR STA-0100] unsupported object type Port.
+   Error: detail_route.tcl, 73 STA-0100
+
+The repair's list of violations asked the timer for the net of a port
+object, which OpenSTA refuses; no earlier routed run had a port over the
+limit. It now takes the net that carries the port's name (commit
+``d83965d``), which on r15's B0 database is the port's own net with its
+output buffer as driver. The stage has not been run again, and A0 was not
+taken past its routing stage, since make stopped on B0's error. Neither
+outline has reached sign-off from the mended sources.

@@ -192,7 +192,10 @@ Open:
 - The block time of four new tiles a block at `DECODE_SAMPLES` 2: 1,535 core
   clocks at worst, over 528 (`signoff/pending`; targets, above).
 - A0, B0 and the B0 ECO from the current sources: not laid out to the end,
-  not signed off (runs, Mended sources).
+  not signed off (runs, Mended sources). In run `d16`, A0's routing stage
+  ended with 0 markers, setup +0.150 ns and hold +0.087 ns on its own
+  extraction; B0's stopped at its transition repair on a port over the limit,
+  which the flow now handles (not run again).
 - The case `four_new_tiles` has blocks of four to six tiles, not the 16-tile
   blocks of the design review's DR-2, and fetches tiles again in every block
   row.

@@ -170,9 +170,23 @@ proc eco_off_macro {x y} {
   return ""
 }
 
-# centre of a pin's cell, in microns
+# whether a timer object from the transition report is a port
+proc eco_is_port {pin} {
+  set name [get_full_name $pin]
+  return [expr {[llength [get_pins -quiet $name]] == 0 && [llength [get_ports -quiet $name]] == 1}]
+}
+
+# centre of a pin's cell, or of a port's shape, in microns
 proc eco_pin_place {pin} {
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  if {[eco_is_port $pin]} {
+    set bterm [[remap::block] findBTerm [get_full_name $pin]]
+    if {$bterm eq "NULL"} {
+      error "eco: no port [get_full_name $pin] in the database"
+    }
+    set box [$bterm getBBox]
+  } else {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  }
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
@@ -180,7 +194,9 @@ proc eco_pin_place {pin} {
 # resistance sets the transition (in run r9, after sizing: 9 nets of 2 to 35
 # loads behind buf_12 and buf_16). A repeater halfway from the driver to the
 # loads over the limit takes those loads, so that each half of the wire
-# carries a quarter of its delay. A halfway point on a macro moves to the
+# carries a quarter of its delay. An output port over the limit counts as a
+# load: in B0 of run d16 the buf_16 at scan_out[0] stood about 1,200 um of
+# wire from its pin on the south edge and read 0.53 ns there. A halfway point on a macro moves to the
 # nearest point off it. The new nets get their wires at the next detailed route;
 # the stage judges the result on a new extraction. Returns the number of
 # repeaters.
@@ -191,7 +207,8 @@ proc eco_repeat_slow_nets {} {
     if {[llength $driver] != 1} continue
     set loads {}
     foreach pin $pins {
-      if {[get_property $pin direction] eq "input"} {
+      set direction [get_property $pin direction]
+      if {$direction eq "input" || ($direction eq "output" && [eco_is_port $pin])} {
         lappend loads $pin
       }
     }

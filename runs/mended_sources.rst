@@ -133,7 +133,19 @@ B0's routing stage stopped at its transition repair, once the output port
 The repair's list of violations asked the timer for the net of a port
 object, which OpenSTA refuses; no earlier routed run had a port over the
 limit. It now takes the net that carries the port's name (commit
-``d83965d``), which on r15's B0 database is the port's own net with its
-output buffer as driver. The stage has not been run again, and A0 was not
-taken past its routing stage, since make stopped on B0's error. Neither
-outline has reached sign-off from the mended sources.
+``d83965d``). On r15's routed B0 database, with ``set_max_transition 0.02``
+on ``scan_out[0]`` to put the port over the limit, the list held the port's
+own net, and the sizing step took its buffer from ``buf_6`` to ``buf_8``.
+A0 was not taken past its routing stage, since make stopped on B0's error.
+
+Sizing alone could not have mended that port. In ``b0-11``'s global-route
+database the port's buffer ``scan_out_buffer_0`` is already a ``buf_16``, at
+(913.6, 484.2) um beside the chain's last register, while the pin stands at
+(1,642.8, 0) um on the south edge: about 1,200 um of wire (r15's B0: a
+``buf_6`` 476 um from the pin). The halfway repeater of the transition
+repair took only input pins as loads, and now takes an output port over the
+limit too (commit ``c6d9fbb``). On the same database and limit, the
+repeater step alone placed a ``buf_8`` repeater at (1,638.3, 239.2) um,
+halfway from the ``buf_6`` to the pin, with the port still on its own net
+``scan_out[0]``, now driven by the repeater. Neither edit was routed, and
+neither change had run in a routed stage before the next release run.

@@ -91,14 +91,19 @@ proc tree_guides::rebuild {net tile} {
   }
 }
 
+# The names of the nets guided again are kept for the post-route repair
+# (eco.tcl), which runs in the same session and guides them again in the
+# same way if it routes them again.
 set tile [tree_guides::tile]
 set rebuilt {}
+set ::tree_guides::rebuilt_nets {}
 foreach net [[remap::block] getNets] {
   if {![regexp {^clock_(trunk|level)[0-9_]*_output$} [$net getName]]} continue
   set run [tree_guides::low_run $net $tile]
   if {$run > 10} {
     tree_guides::rebuild $net $tile
     lappend rebuilt "[$net getName] ($run gcells)"
+    lappend ::tree_guides::rebuilt_nets [$net getName]
   }
 }
 puts "tree guides: [llength $rebuilt] trunk and level nets guided again on met3 and met4: $rebuilt"

@@ -95,6 +95,7 @@ proc antenna_round {report buffers label} {
     incr rerouted
   }
   global_route -end_incremental
+  tree_guides::restore "antennas"
   puts "antennas: $label: $turned macro pin registers turned back, $moved moved back, $shifted cells legalized, $rerouted nets to route again"
   check_placement
   global_connect

@@ -242,48 +242,6 @@ proc eco_masters {} {
   return $masters
 }
 
-# pins of a net that no guide on or next to the pin's layer covers, with
-# each pin's gcell
-proc eco_unguided_pins {net tile} {
-  set open {}
-  foreach iterm [$net getITerms] {
-    lassign [tree_guides::pin_cell $iterm $tile] x y
-    set covered 0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      if {$x >= [$box xMin] / $tile && $x < [$box xMax] / $tile && $y >= [$box yMin] / $tile && $y < [$box yMax] / $tile
-          && [[$guide getLayer] getName] in {li1 met1 met2}} {
-        set covered 1
-      }
-    }
-    if {!$covered} {
-      lappend open "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($x $y)"
-    }
-  }
-  return $open
-}
-
-# The trunk and level nets that the tree's guides led on met3 and met4
-# before detailed routing (tree_guides.tcl) get the same guides again when
-# the repair routes them again, in place of the incremental global route's:
-# in B0 of run r16 the repair routed two of them again, and detailed
-# routing stopped on both (DRT-0218, guide not connected to design).
-proc eco_guide_tree_nets {names} {
-  if {![info exists ::tree_guides::rebuilt_nets]} {
-    error "eco: the tree's guides (tree_guides.tcl) were not made in this session"
-  }
-  set tile [tree_guides::tile]
-  set guided {}
-  foreach name $names {
-    if {$name ni $::tree_guides::rebuilt_nets} continue
-    set net [[remap::block] findNet $name]
-    puts "eco: $name had [llength [$net getGuides]] guides from the incremental global route, pins without a low guide: [eco_unguided_pins $net $tile]"
-    tree_guides::rebuild $net $tile
-    lappend guided $name
-  }
-  puts "eco: [llength $guided] trunk and level nets guided again on met3 and met4: $guided"
-}
-
 # Places the cells that are new or resized since the masters were taken,
 # leaving the others where they are, puts the macro pin registers back at
 # their recorded places and orientations (a resized one may have been moved
@@ -348,7 +306,7 @@ proc eco_route_changes {masters before orients places} {
   }
   global_connect
   global_route -end_incremental
-  eco_guide_tree_nets $rerouted
+  tree_guides::restore "eco"
   detailed_route {*}$::all_args
   eco_extract
   return [list $added [llength $rerouted]]

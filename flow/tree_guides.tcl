@@ -91,9 +91,53 @@ proc tree_guides::rebuild {net tile} {
   }
 }
 
-# The names of the nets guided again are kept for the post-route repair
-# (eco.tcl), which runs in the same session and guides them again in the
-# same way if it routes them again.
+# pins of a net whose gcell no guide of the net covers, each with its
+# gcell
+proc tree_guides::unguided_pins {net tile} {
+  set open {}
+  foreach iterm [$net getITerms] {
+    lassign [tree_guides::pin_cell $iterm $tile] x y
+    set covered 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {$x >= [$box xMin] / $tile && $x < [$box xMax] / $tile && $y >= [$box yMin] / $tile && $y < [$box yMax] / $tile} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend open "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($x $y)"
+    }
+  }
+  return $open
+}
+
+# The nets guided again here keep those guides through the rest of the
+# routing stage. Each incremental global route of the post-route repair and
+# the antenna rounds (eco.tcl, antennas_route.tcl), in the same session,
+# writes guides of its own for them, whether it routed them again or not, and
+# this gives them back. In B0 of run r16, with four nets guided again here,
+# the repair's detailed route stopped on the incremental guides of two of
+# them, neither of which the repair had routed again (DRT-0218, guide not
+# connected to design); B0 of run r15, with one, did not.
+proc tree_guides::restore {label} {
+  if {![info exists ::tree_guides::rebuilt_nets]} {
+    error "tree guides: the nets guided again before detailed routing are not known in this session"
+  }
+  set tile [tree_guides::tile]
+  foreach name $::tree_guides::rebuilt_nets {
+    set net [[remap::block] findNet $name]
+    if {$net eq "NULL"} {
+      error "tree guides: net $name is gone"
+    }
+    set open [tree_guides::unguided_pins $net $tile]
+    puts "tree guides, $label: $name had [llength [$net getGuides]] guides, [llength $open] pins in no guide's gcell: $open"
+    tree_guides::rebuild $net $tile
+  }
+  puts "tree guides, $label: [llength $::tree_guides::rebuilt_nets] trunk and level nets guided again on met3 and met4"
+}
+
+# The names of the nets guided again are kept for tree_guides::restore.
 set tile [tree_guides::tile]
 set rebuilt {}
 set ::tree_guides::rebuilt_nets {}

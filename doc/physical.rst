@@ -272,7 +272,11 @@ run a met1 or met2 wire over 69 um new guides: a met3 run three gcells wide
 along the driver's row, a met4 run three gcells wide along each pin's column
 to that row, and the via stack at each pin. Spreading a quadrant's wires over
 their own gcell rows in the band was tried first and left the same net on
-met1.
+met1. Each later incremental global route in the routing stage, of the
+post-route repair or of an antenna round, writes guides of its own for these
+nets too, routed again or not, and detailed routing can then stop on them
+(DRT-0218, guide not connected to design); the same guides are therefore
+given back to them after each one.
 
 A level-3 wire drives at most 0.19 pF of arm inputs, and a level-2 wire at
 most three level-3 drivers, so a node with many loads gets parallel wires
@@ -325,12 +329,14 @@ driver of each net over the limit is sized up one strength a pass, which
 keeps the net and its extracted wires. Where the strongest cell of its kind
 still misses, the wire's own resistance sets the transition, and a
 ``buf_8`` repeater halfway between the driver and the loads over the limit
-takes those loads, moved off a macro where the halfway point lies on one; a
+takes those loads, an output port over the limit counting as a load, moved
+off a macro where the halfway point lies on one; a
 new buffer's nets have no extracted wires until they are routed, so the
 resizer's own transition repair is not used here (it sized by wire load
 models and put ``clkbuf_1`` buffers on nets of 350 um and more, runs, Fifth
 full pass). Only the new and resized cells move, and only the nets whose pins
-changed are routed again.
+changed are routed again. The tap cells stay locked throughout, as from the
+floorplan on.
 
 The video tree stays at the east end. A ``clkbuf_16`` at the ``video_clk`` pin
 drives a buffer for the groups of ungated video registers within 250 um of
@@ -380,11 +386,12 @@ copies give each macro input pin 0.06 um2, and ``flow/antennas.tcl`` stops
 on a view without it. Antennas are repaired on the global routes in up to
 five iterations with a 30% ratio margin. Detailed routing stops after 30
 iterations with any markers listed. After a clean detailed route,
-``flow/antennas_route.tcl`` runs the post-route repair and then up to four
+``flow/antennas_route.tcl`` runs the post-route repair and then up to six
 rounds of antenna repair, each followed by detailed routing: two rounds of
 diodes with a 10% margin, then a ``buf_2`` beside each gate that still breaks
-a rule, so that the gate gets a short net of its own, and a last round of
-diodes. After detailed routing a diode on a long net may be joined above the
+a rule, so that the gate gets a short net of its own, and a round of diodes,
+then buffers and diodes once more while a net still breaks a rule; the
+stage prints the count left after the last round. After detailed routing a diode on a long net may be joined above the
 metal piece that breaks the rule: in run r9 two nets kept a met1 piece at
 their gate (567.58 and 471.58 against 400) through three rounds of diodes. Every antenna repair legalizes its diodes, which moves registers at
 macro address and select pins aside and turns them back to their rows' own

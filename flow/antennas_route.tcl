@@ -103,13 +103,17 @@ proc antenna_round {report buffers label} {
 }
 
 # Rounds while the check finds a net over a rule, at most as many as the
-# list of kinds (diodes or buffers) has entries. Returns the rounds run.
+# list of kinds (diodes or buffers) has entries, and the check once more
+# after the last round, whose count is printed. Returns the rounds run.
 proc antenna_rounds {kinds label} {
   set report $::env(REPORTS_DIR)/drt_antennas_round.log
   set rounds 0
   while {$rounds < [llength $kinds] && [check_antennas -report_file $report] > 0} {
     antenna_round $report [expr {[lindex $kinds $rounds] eq "buffers"}] "$label round [expr {$rounds + 1}]"
     incr rounds
+  }
+  if {$rounds == [llength $kinds]} {
+    puts "antennas: $label: [check_antennas -report_file $report] nets over a rule after the last round"
   }
   return $rounds
 }
@@ -131,11 +135,14 @@ proc route_markers {} {
 # A round reroutes the whole block, so it runs only after a clean detailed
 # route: with markers left, the router would iterate to its limit each time.
 # Two rounds of diodes, then a buffer at each gate that still breaks a rule,
-# and a last round of diodes for the buffers' inputs.
+# and a round of diodes for the buffers' inputs; buffers and diodes once more
+# if a net still breaks a rule. In A0 of run r16 the four rounds of the first
+# kinds left two nets over a rule (met1 ratios 562.80 and 555.22 against
+# 400 in sign-off), unseen since no check followed the last round.
 set markers [route_markers]
 set rounds 0
 if {$markers == 0} {
-  set rounds [antenna_rounds {diodes diodes buffers diodes} antennas]
+  set rounds [antenna_rounds {diodes diodes buffers diodes buffers diodes} antennas]
   set markers [route_markers]
 }
 puts "antennas: $rounds repair rounds after detailed routing, which left $markers markers"

@@ -252,12 +252,14 @@ proc eco_masters {} {
 proc eco_route_changes {masters before orients places} {
   # new cells start at their first connected standard cell
   set added 0
+  set locked {}
   foreach inst [[remap::block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
       continue
     }
@@ -283,10 +285,13 @@ proc eco_route_changes {masters before orients places} {
   puts "eco: [eco_place_macro_pin_delay_cells $masters] new cells at macro address and select pins set at their registers"
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
-  foreach inst [[remap::block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  # Only the cells locked here are freed again, so that the tap cells, locked
+  # since the floorplan, stay where they are. Freed with the rest, they were
+  # moved by the legalization around the macro pin registers: 6 of A0's in
+  # run r16, 3 of them to another row, which left 9 cells up to 20.47 um from
+  # a tap (sign-off allows 15).
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   lassign [remap::put_back_macro_pin_registers $orients $places] turned moved shifted
   puts "eco: $turned macro pin registers turned back, $moved moved back, $shifted cells legalized around them"

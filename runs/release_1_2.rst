@@ -55,10 +55,10 @@ repair's first round:
    [ERROR DRT-0218] Guide is not connected to design for net clock_level3_100_4_0_output
 
 make ended at 01:39 with an error, once A0's routing stage had ended, and no
-outline reached its checks or sign-off. The port ``scan_out[0]`` got its
-repeater (``eco: 7 repeaters on nets that the strongest driver leaves over
-the limit``, of 205 pins over the limit on the routed wires), but the stage
-stopped before that repair was routed.
+outline reached its checks or sign-off. B0's repair had got past the port
+``scan_out[0]``, which had stopped d16 (``eco: 7 repeaters on nets that the
+strongest driver leaves over the limit``, among 205 pins over the limit on
+the routed wires), but stopped before its changes were routed.
 
 Both nets are among the four trunk and level nets that the tree's guides
 lead on met3 and met4 in B0 (``tree guides: 4 trunk and level nets guided
@@ -85,7 +85,43 @@ global route of the routing stage, in the repair and in the antenna rounds,
 is followed by the tree's own guides for all of them, and the stage prints
 the pins that the incremental guides left out of their gcells.
 
-In the same clone, A0's routing stage was taken from r16's build, and
-``make signoff-run-remap FLOW_CORES=7 SIGNOFF_FLAGS=--record`` finished A0
-and ran its checks and sign-off. A0 has no net guided again, so the new
-steps of ``e410b99`` and ``a32da7c`` leave its routing stage as r16 ran it.
+In the same clone, A0's routing stage was taken from r16's build (A0 has no
+net guided again, so ``e410b99`` does not change it), and ``make
+signoff-run-remap FLOW_CORES=7 SIGNOFF_FLAGS=--record`` finished A0 (layout
+``a0-17``) and ran its checks and sign-off. The nine checks passed
+(``remap: 9 passed, 0 failed``); sign-off did not:
+
+.. code-block:: text
+
+   SIGNOFF FAIL remap (not signed off): 27 passed; failed: placement, antenna; not applicable: lock, frozen, levels, faults, record
+   figures: bench_block_cycles=513 synth_cells=49101 die_area_um2=7.3099e+06 core_area_um2=7.1886e+06 cell_area_um2=7.396e+05 wire_length_um=3.363e+06 power_mw=159.29 period_ns=12 setup_slack_ns=0.12167 hold_slack_ns=0.087059 timed_endpoints=52873 exceptions=9 excepted_endpoints=324 max_delays_ns=52
+
+with these items:
+
+.. code-block:: text
+
+   taps 20.47 um (at most 15), from place31514 at (1009.7, 48.96) to a tap; 9 cells are too far
+   nets 2 nets break an antenna rule: net31511 on met1 at place31511/A (ratio 562.80, at most 400.00), net36964 on met1 at antenna_buffer_1/A (ratio 555.22, at most 400.00)
+
+The tap cells were locked from the floorplan through global routing, and
+the post-route repair freed every locked cell after its first legalization,
+not only those it had locked itself. The legalization around the macro pin
+registers then moved taps: of A0's 60,073, 6 stand elsewhere in ``a0-17``
+than in its global-route database, 3 of them in another row, such as
+``TAP_TAPCELL_ROW_14_2091`` from (1,017.52, 48.96) to (1,017.52, 46.24) um,
+beside ``place31514``. The same count on r15's databases gives 3 moved taps
+in A0 (none to another row) and 7 in B0 (3 to another row), which
+sign-off's distance check passed. Since ``5d39426`` the repair frees only
+the cells that it locked.
+
+OpenROAD's ``check_antennas`` on ``a0-17``'s final database also finds both
+nets (``Found 2 net violations``). The routing stage had run all four
+antenna rounds (diodes, diodes, buffers at three gates, diodes) and checked
+nothing after the fourth. Since ``5d39426`` it may run buffers and diodes
+once more and prints the count left after the last round.
+
+With the new constraints, the timed endpoints (52,873), exceptions (9) and
+excepted endpoints (324) differ from release 1.1's recorded figures as
+expected (runs, Mended sources). ``--record`` wrote ``a0-17``'s figures into
+the clone's ``runs/signoff.csv``; they were not committed, since A0 is to
+be laid out again.

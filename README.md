@@ -155,9 +155,21 @@ pins' exceptions in `func` and the flow only. B0 keeps its delivered width
 of 7,371 core sites rather than deriving it again from each netlist, since
 the mended netlist would have given one site less. Every layout figure in
 this README comes from release 1.1's sources. A0, B0 and the B0 ECO have not
-yet been laid out to the end or signed off from the current ones (runs,
-Mended sources); a released design builds from its tag (`git checkout
-v1.1`, then `make signoff`).
+yet been signed off from the current ones (runs, Mended sources; runs,
+Release 1.2); a released design builds from its tag (`git checkout v1.1`,
+then `make signoff`).
+
+Release 1.2's first release run, `r16`, stopped in B0's routing stage, and
+the routing stage has been mended three times since: an output port over the
+transition limit gets a repeater, the tree's own guides are given back to
+the trunk and level nets after each incremental global route (B0 stopped on
+two of them, DRT-0218), and the post-route repair leaves the tap cells
+locked and checks antennas after its last round (A0 from r16's layout failed
+sign-off's tap distance and antenna checks). Sign-off's `record` check
+compares with `runs/signoff.csv`, which still holds release 1.1's figures,
+and the mended constraints move three of them (timed endpoints, exceptions,
+excepted endpoints) beyond its tolerance, so the next release run records
+its own figures (`SIGNOFF_FLAGS="--release --record"`).
 
 Closed: every target of the specification on both outlines and the B0 ECO,
 in one `make signoff` of the release commit `9ba06f1` (release 1.1), with
@@ -191,11 +203,10 @@ delay cell is added, which no routed run has done.
 Open:
 - The block time of four new tiles a block at `DECODE_SAMPLES` 2: 1,535 core
   clocks at worst, over 528 (`signoff/pending`; targets, above).
-- A0, B0 and the B0 ECO from the current sources: not laid out to the end,
-  not signed off (runs, Mended sources). In run `d16`, A0's routing stage
-  ended with 0 markers, setup +0.150 ns and hold +0.087 ns on its own
-  extraction; B0's stopped at its transition repair on a port over the limit,
-  which the flow now handles (not run again).
+- A0, B0 and the B0 ECO from the current sources: not signed off (runs,
+  Release 1.2). A0 from r16's layout (`a0-17`, run `d17`) failed sign-off on
+  9 cells up to 20.47 um from a tap and 2 nets over an antenna rule; the
+  flow's mends for both (`5d39426`) have not been run to sign-off.
 - The case `four_new_tiles` has blocks of four to six tiles, not the 16-tile
   blocks of the design review's DR-2, and fetches tiles again in every block
   row.

@@ -342,3 +342,33 @@ SRAM macros' typical-only timing view and are estimates.
      - 0 markers (A0)
      - 49,101 after synthesis
      - Mended sources
+   * - ``a0-17`` (``r16``)
+     - ``9db71fd``
+     - first release run of release 1.2: clean clone, empty home folder, ``make signoff FLOW_CORES=7 "SIGNOFF_FLAGS=--release --record"``: A0 through its routing stage (as d16's); B0's routing stage stopped in the post-route repair's detailed route (DRT-0218 on two trunk and level nets that the tree's guides lead); no check or sign-off ran; not a release
+     - +0.150 (A0, routing stage's extraction)
+     - 
+     - +0.087 (A0, routing stage's extraction)
+     - 0 (A0, B0)
+     - 0 markers (A0)
+     - 49,101 after synthesis
+     - Release 1.2
+   * - ``d17``
+     - ``e410b99``
+     - B0's routing stage from r16's global route: stopped as in r16, on nets that the repair had not routed again; in the same clone, A0 (``a0-17``) finished, its nine checks passed, ``SIGNOFF FAIL remap``: ``placement`` (9 cells up to 20.47 um from a tap, after moved tap cells) and ``antenna`` (2 nets), 27 passed
+     - +0.122 (A0, sign-off, ``func``, ss)
+     - 
+     - +0.087 (A0, ff)
+     - 
+     - sign-off: 0 (A0)
+     - A0: 739,598
+     - Release 1.2
+   * - ``b0-12`` (``d18``)
+     - ``a32da7c``
+     - B0's routing stage from r16's global route, with the tree's guides given back after each incremental global route: ran to its end; 12 pins on two nets over the transition limit (up to 0.57 ns), whose halfway repeaters were each put beside the last; not finished or signed off
+     - +0.284 (B0, routing stage's extraction)
+     - 
+     - +0.064 (B0, routing stage's extraction)
+     - 
+     - 0 markers
+     - 
+     - Release 1.2

@@ -125,3 +125,55 @@ excepted endpoints (324) differ from release 1.1's recorded figures as
 expected (runs, Mended sources). ``--record`` wrote ``a0-17``'s figures into
 the clone's ``runs/signoff.csv``; they were not committed, since A0 is to
 be laid out again.
+
+Run ``d18``
+-----------
+
+A clone of ``a32da7c`` beside r16's build: B0's routing stage from r16's
+global-route database, 7 threads, from 02:15 to 04:31. The tree's guides
+were given back after each incremental global route, and every detailed
+route of the stage ran through:
+
+.. code-block:: text
+
+   tree guides, eco: clock_level3_100_4_0_output had 74 guides, 1 pins in no guide's gcell: {clock_arm_159/A (185 187)}
+   eco routed: worst hold 0.037 ns, worst setup 0.280 ns, 205 slew violations
+   eco repaired: worst hold 0.066 ns, worst setup 0.278 ns, 21 slew violations
+   eco repaired again: worst hold 0.066 ns, worst setup 0.278 ns, 19 slew violations
+   antennas: 3 repair rounds after detailed routing, which left 0 markers
+   eco after the transition rounds: worst hold 0.064 ns, worst setup 0.284 ns, 12 slew violations
+   transitions: 2 nets are left over the limit: slew_repeater_output33891 slew_repeater_output33892
+   transitions: 0 markers after the last detailed route
+
+The other three nets guided again had all their pins inside the
+incremental guides' gcells, so a pin left out does not explain every stop.
+The layout ``b0-12`` ends with 0 markers, setup +0.284 ns and hold +0.064 ns
+on the stage's extraction, and 12 pins over the 0.5 ns transition limit
+(up to 0.57 ns), on two nets. It was not finished or signed off: it still
+has the tap step of ``a32da7c``, and the two nets would fail sign-off's
+``electrical`` check.
+
+Both nets are the last of a row of halfway repeaters. Their loads, a data
+register at a bank's south pins, two placement buffers and their diodes,
+stand in the strip between a bank and the core's edge, while the driving
+net comes from the central channel:
+
+.. code-block:: text
+
+   slew_repeater33889 (buf_16) at (1,224.98, 486.88) um drives slew_repeater33891 (buf_8) at (1,227.74, 492.32) um
+   slew_repeater33891 drives u_tile_cache.u_bank_5.write_data_south[30] at (1,209.80, 51.68), place26242, place26236 and three diodes, y 46.24 to 51.68
+   bank 5: (913.10, 59.56) to (1,596.20, 476.10) um
+
+The halfway point between a driver above bank 5 and loads below it lies on
+the bank, and the repair moves such a point to the nearest place off the
+macro and its 10 um margin: here the bank's north side (219.1 um away)
+rather than its south side (219.4 um), beside the driver. Each round thus
+put its repeater next to the last one. The second net does the same across
+bank 1 to loads north of it. The repair has no mend for this yet.
+
+Run ``d19``
+-----------
+
+A clone of ``5d39426`` beside r16's build: A0's routing stage from r16's
+global-route database, 7 threads, from 03:25, to see the locked tap cells
+and the antenna rounds.

@@ -165,7 +165,8 @@ transition limit gets a repeater, the tree's own guides are given back to
 the trunk and level nets after each incremental global route (B0 stopped on
 two of them, DRT-0218), and the post-route repair leaves the tap cells
 locked and checks antennas after its last round (A0 from r16's layout failed
-sign-off's tap distance and antenna checks). Sign-off's `record` check
+sign-off's tap distance and antenna checks). B0's routing stage now runs to
+its end, but leaves two nets over the transition limit (Open, below). Sign-off's `record` check
 compares with `runs/signoff.csv`, which still holds release 1.1's figures,
 and the mended constraints move three of them (timed endpoints, exceptions,
 excepted endpoints) beyond its tolerance, so the next release run records
@@ -207,6 +208,12 @@ Open:
   Release 1.2). A0 from r16's layout (`a0-17`, run `d17`) failed sign-off on
   9 cells up to 20.47 um from a tap and 2 nets over an antenna rule; the
   flow's mends for both (`5d39426`) have not been run to sign-off.
+- B0's routing stage from the current sources (run `d18`) ends with 0
+  markers but 12 pins over the 0.5 ns transition limit, up to 0.57 ns, on two
+  nets that cross a bank to registers between the bank and the core's edge:
+  the post-route repair moves a halfway repeater that falls on a bank to the
+  nearest side, which here is the driver's, so each round adds a repeater
+  beside the last. Not mended.
 - The case `four_new_tiles` has blocks of four to six tiles, not the 16-tile
   blocks of the design review's DR-2, and fetches tiles again in every block
   row.

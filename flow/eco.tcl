@@ -138,9 +138,14 @@ proc eco_size_slew_drivers {passes} {
   return $resized
 }
 
-# the nearest point off the macros and their 10 um margins, in microns,
-# from a point that may lie on one; "" if four steps find none
-proc eco_off_macro {x y} {
+# The nearest point off the macros and their 10 um margins, in microns,
+# from a point halfway between a driver (x0 y0) and its loads (x1 y1) that
+# may lie on one; "" if four steps find none. Where the driver and the loads
+# stand on opposite sides of the macro, the wire runs round one of its other
+# two sides, so the point moves only to those, where it halves that path: in
+# B0 of run d18 a point on bank 5 between a driver north of it and loads
+# south of it moved to the north side, beside the driver, in each round.
+proc eco_off_macro {x y x0 y0 x1 y1} {
   for {set step 0} {$step < 4} {incr step} {
     set on ""
     foreach macro [remap::macros] {
@@ -150,16 +155,29 @@ proc eco_off_macro {x y} {
       set bottom [expr {[$box yMin] / 1000.0 - 10}]
       set top [expr {[$box yMax] / 1000.0 + 10}]
       if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-        set on [list $left $right $bottom $top]
+        set on [list $left $right $bottom $top $box]
         break
       }
     }
     if {$on eq ""} {
       return [list $x $y]
     }
-    lassign $on left right bottom top
+    lassign $on left right bottom top box
+    set sides [list [expr {$left - 1}] $y [expr {$right + 1}] $y $x [expr {$bottom - 1}] $x [expr {$top + 1}]]
+    # the driver's and the loads' sides by the macro's own edges
+    set west [expr {[$box xMin] / 1000.0}]
+    set east [expr {[$box xMax] / 1000.0}]
+    set south [expr {[$box yMin] / 1000.0}]
+    set north [expr {[$box yMax] / 1000.0}]
+    if {($y0 >= $north && $y1 <= $south) || ($y1 >= $north && $y0 <= $south)} {
+      set sides [lrange $sides 0 3]
+      puts "eco: the halfway point ($x, $y) lies on a macro between a driver and loads on its north and south sides"
+    } elseif {($x0 <= $west && $x1 >= $east) || ($x1 <= $west && $x0 >= $east)} {
+      set sides [lrange $sides 4 7]
+      puts "eco: the halfway point ($x, $y) lies on a macro between a driver and loads on its west and east sides"
+    }
     set best ""
-    foreach {cx cy} [list [expr {$left - 1}] $y [expr {$right + 1}] $y $x [expr {$bottom - 1}] $x [expr {$top + 1}]] {
+    foreach {cx cy} $sides {
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $cx $cy]
@@ -221,7 +239,7 @@ proc eco_repeat_slow_nets {} {
       set x1 [expr {$x1 + $x / [llength $loads]}]
       set y1 [expr {$y1 + $y / [llength $loads]}]
     }
-    set location [eco_off_macro [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set location [eco_off_macro [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $x0 $y0 $x1 $y1]
     if {$location eq ""} {
       puts "eco: no place off the macros for a repeater on $name"
       continue

@@ -330,7 +330,9 @@ keeps the net and its extracted wires. Where the strongest cell of its kind
 still misses, the wire's own resistance sets the transition, and a
 ``buf_8`` repeater halfway between the driver and the loads over the limit
 takes those loads, an output port over the limit counting as a load, moved
-off a macro where the halfway point lies on one; a
+off a macro where the halfway point lies on one: to the nearest side, or,
+where the driver and the loads stand on opposite sides of the macro, to the
+nearer of its other two sides, round which the wire runs; a
 new buffer's nets have no extracted wires until they are routed, so the
 resizer's own transition repair is not used here (it sized by wire load
 models and put ``clkbuf_1`` buffers on nets of 350 um and more, runs, Fifth

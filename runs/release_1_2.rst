@@ -169,7 +169,12 @@ the bank, and the repair moves such a point to the nearest place off the
 macro and its 10 um margin: here the bank's north side (219.1 um away)
 rather than its south side (219.4 um), beside the driver. Each round thus
 put its repeater next to the last one. The second net does the same across
-bank 1 to loads north of it. The repair has no mend for this yet.
+bank 1 to loads north of it. Since ``cfbef97`` such a point moves to the
+nearer of the bank's two other sides, round which the wire runs. On
+``b0-12``'s database, with the driver ``slew_repeater33889`` and the six
+loads of the first net, the point now moves to (902.1, 269.7) um, in the
+channel west of bank 5, which halves the path round the bank (546 and 541 um
+by Manhattan distance); this has not been routed.
 
 Run ``d19``
 -----------

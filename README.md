@@ -211,9 +211,10 @@ Open:
 - B0's routing stage from the current sources (run `d18`) ends with 0
   markers but 12 pins over the 0.5 ns transition limit, up to 0.57 ns, on two
   nets that cross a bank to registers between the bank and the core's edge:
-  the post-route repair moves a halfway repeater that falls on a bank to the
-  nearest side, which here is the driver's, so each round adds a repeater
-  beside the last. Not mended.
+  the post-route repair moved a halfway repeater that fell on a bank to the
+  nearest side, which here was the driver's, so each round added a repeater
+  beside the last. The repair now takes one of the bank's other two sides;
+  that has not been routed.
 - The case `four_new_tiles` has blocks of four to six tiles, not the 16-tile
   blocks of the design review's DR-2, and fetches tiles again in every block
   row.

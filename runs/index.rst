@@ -372,3 +372,13 @@ SRAM macros' typical-only timing view and are estimates.
      - 0 markers
      - 
      - Release 1.2
+   * - ``d19``
+     - ``5d39426``
+     - A0's routing stage from r16's global route, with the tap cells left locked and the antenna check after the last round: 4 antenna rounds, then no net over a rule; no tap cell moved; not finished or signed off
+     - +0.152 (A0, routing stage's extraction)
+     - 
+     - +0.087 (A0, routing stage's extraction)
+     - 
+     - 0 markers
+     - 
+     - Release 1.2

@@ -180,5 +180,29 @@ Run ``d19``
 -----------
 
 A clone of ``5d39426`` beside r16's build: A0's routing stage from r16's
-global-route database, 7 threads, from 03:25, to see the locked tap cells
-and the antenna rounds.
+global-route database, 7 threads, from 03:25 to 05:00, to see the locked
+tap cells and the antenna rounds:
+
+.. code-block:: text
+
+   eco repaired: worst hold 0.088 ns, worst setup 0.150 ns, 0 slew violations
+   antennas: antennas round 3: 0 macro pin registers turned back, 0 moved back, 7 cells legalized, 9 nets to route again
+   antennas: antennas round 4: 0 macro pin registers turned back, 0 moved back, 0 cells legalized, 2 nets to route again
+   antennas: 4 repair rounds after detailed routing, which left 0 markers
+   eco after the antenna rounds (1): worst hold 0.087 ns, worst setup 0.152 ns, 0 slew violations
+   transitions: 0 markers after the last detailed route
+
+``check_antennas`` found no net over a rule after the fourth round, so no
+fifth round ran. All 60,073 tap cells stand where they stood in the
+global-route database. The layout was not finished or signed off. The
+repeater rule of ``cfbef97`` came later; whether it changes A0's three
+repeaters is not known.
+
+What is left for release 1.2
+----------------------------
+
+The release run itself, from a clean clone, with ``--release --record``
+(``record`` could not pass against release 1.1's figures). Before it, B0's
+routing stage should be run once from its global route with ``cfbef97``,
+since no routed run has tried that rule; B0's and the ECO's sign-off from
+the current sources have not run at all.

@@ -206,8 +206,10 @@ Open:
   clocks at worst, over 528 (`signoff/pending`; targets, above).
 - A0, B0 and the B0 ECO from the current sources: not signed off (runs,
   Release 1.2). A0 from r16's layout (`a0-17`, run `d17`) failed sign-off on
-  9 cells up to 20.47 um from a tap and 2 nets over an antenna rule; the
-  flow's mends for both (`5d39426`) have not been run to sign-off.
+  9 cells up to 20.47 um from a tap and 2 nets over an antenna rule. With
+  the flow's mends for both (`5d39426`), A0's routing stage (run `d19`)
+  moved no tap cell and ended with no net over a rule and 0 markers; that
+  layout has not been finished or signed off.
 - B0's routing stage from the current sources (run `d18`) ends with 0
   markers but 12 pins over the 0.5 ns transition limit, up to 0.57 ns, on two
   nets that cross a bank to registers between the bank and the core's edge:

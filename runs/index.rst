@@ -382,3 +382,13 @@ SRAM macros' typical-only timing view and are estimates.
      - 0 markers
      - 
      - Release 1.2
+   * - ``d20``
+     - ``e2b070f``
+     - B0's transition rounds on a copy of d18's routed database in a scratch session: the halfway points of both nets left by d18 lay on a bank and moved to its other sides, and the placed repeaters left no pin over the limit on estimated wires; the detailed route then stopped with DRT-1010 on untouched nets; nothing kept
+     - +0.259 (B0, scratch session's extraction)
+     - 
+     - +0.064 (B0, scratch session's extraction)
+     - 
+     - not routed
+     - 
+     - Release 1.2

@@ -198,6 +198,35 @@ global-route database. The layout was not finished or signed off. The
 repeater rule of ``cfbef97`` came later; whether it changes A0's three
 repeaters is not known.
 
+Run ``d20``
+-----------
+
+A clone of ``e2b070f`` with a copy of d18's routed B0 database (``b0-12``),
+4 threads, in a scratch OpenROAD session of its own: the project's Tcl
+procedures loaded without their stage bodies, the tree's four guided nets
+named as in d18, and then the transition rounds that end the routing stage
+(``transitions_route.tcl``), to see the repeater rule of ``cfbef97`` on the
+two nets that d18 left over the limit:
+
+.. code-block:: text
+
+   eco after the antenna rounds (1): worst hold 0.064 ns, worst setup 0.259 ns, 12 slew violations
+   transitions: round 1 on 2 nets and setup 0.259 ns: slew_repeater_output33891 slew_repeater_output33892
+   eco: the halfway point (1229.0241666666666, 272.4533333333333) lies on a macro between a driver and loads on its north and south sides
+   eco: the halfway point (1237.3712500000001, 1646.28) lies on a macro between a driver and loads on its north and south sides
+   eco: 2 repeaters on nets that the strongest driver leaves over the limit
+   eco transitions repaired: worst hold 0.064 ns, worst setup 0.259 ns, 0 slew violations
+
+With the new repeaters placed and their wires estimated, no pin was over
+the limit; in d18 the same step had left 10. The detailed route that
+followed stopped with DRT-1010 (a wire that is not orthogonal) on untouched
+nets, first on ``m_axi_araddr[29]``, so the rule's routed result was not
+seen here. Detailed routing on a routed database loaded in a session of its
+own is an open item of the README; the cause of this stop was not looked
+into. The setup figure differs from d18's last (+0.284 ns) because this
+session read the global-route constraints and extracted the loaded wires
+again. Nothing of this run is kept.
+
 What is left for release 1.2
 ----------------------------
 

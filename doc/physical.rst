@@ -456,7 +456,14 @@ of the 516 taps ended more than 20 um from their registers (A0: 2), up to
 154 um, and the nets from the registers at ``addr1[7]`` of banks 1 and 6
 missed the transition limit at ss_100C_1v60 (0.545 and 0.504 ns). So
 ``flow/global_place_b0.tcl`` also sets every tap back on its register before
-legalization, where A0's stitching puts it. Placement, repair, hold buffers and clock
+legalization, where A0's stitching puts it. The placer's port buffering
+passes over a net that is marked, and the register that ends a chain drives
+its ``scan_out`` buffer on such a net; where that register also drives an
+output port, as ``out_data[1]`` in B0 of run r17, the port had no buffer of
+its own, which sign-off's electrical check requires. So
+``flow/global_place_b0.tcl`` also gives each output port that is left without
+a buffer (a tie cell aside, as in A0) a ``buf_4`` at its pin, and stops if a
+port is still without one. Placement, repair, hold buffers and clock
 trees are B0's own, so B0's cells differ from A0's only in sizes, buffers and
 cloned clock gates.
 

@@ -392,3 +392,23 @@ SRAM macros' typical-only timing view and are estimates.
      - not routed
      - 
      - Release 1.2
+   * - ``a0-18``, ``b0-13``, ``eco-4`` (``r17``)
+     - ``e2b070f``
+     - clean clone, empty home folder, ``make signoff FLOW_CORES=7 "SIGNOFF_FLAGS=--release --record"``: A0, B0 and the ECO from the sources to GDS, every project step passed (``remap: 9 passed``, ``remap_b0: 7 passed``, ``remap_b0_eco: 7 passed``); each sign-off run stopped at its start, since sign-off does not take ``--record`` with ``--release``; 168 minutes
+     - +0.152 (A0), +0.266 (B0), routing stage's extraction
+     - 
+     - +0.087 (A0), +0.064 (B0), routing stage's extraction
+     - 
+     - 0 markers (both)
+     - 
+     - Release 1.2
+   * - ``rec17``
+     - ``e2b070f``
+     - ``signoff run --record`` of A0, B0 and the ECO on r17's build folder, in r17's clone: ``SIGNOFF PASS remap`` (29 passed); ``SIGNOFF FAIL remap_b0`` and ``SIGNOFF FAIL remap_b0_eco``, each on ``electrical`` alone (``port_buffers``: ``out_data[1]`` driven by its register with no buffer); the ECO's goals and ``frozen`` passed; ``runs/signoff.csv`` from this run
+     - +0.125 (A0), +0.256 (B0 and ECO), sign-off, ``func``, ss
+     - 
+     - +0.087 (A0), +0.064 (B0 and ECO), ff
+     - 
+     - sign-off: 0 (all three)
+     - 67,770 placed, 739,601 (A0); 68,918, 734,740 (B0); ECO: 0 cells moved, added or removed, 4 nets rerouted
+     - Release 1.2

@@ -5,7 +5,11 @@ Release 1.2 is to lay out A0 and B0 again from the mended sources (runs,
 Mended sources) and to run the B0 ECO again on the new B0, signed off in one
 release run. It has not been made. Its first release run, ``r16``, stopped
 in B0's routing stage; the flow was mended twice after it, and the runs below
-show how far each outline has come since.
+show how far each outline has come since. The second, ``r17``, laid out all
+three and passed every project step, but sign-off does not take ``--record``
+under ``--release``, so no sign-off ran in it; its figures were recorded in
+runs of their own (``rec17``), where A0 passed and B0 failed on one output
+port without a buffer, mended after it.
 
 Run ``r16``
 -----------
@@ -227,11 +231,134 @@ into. The setup figure differs from d18's last (+0.284 ns) because this
 session read the global-route constraints and extracted the loaded wires
 again. Nothing of this run is kept.
 
+Run ``r17``
+-----------
+
+A clean clone of ``e2b070f`` under an empty home folder, with only ``PATH``,
+``PDK_ROOT``, ``PYTHON_EXE`` and ``FLOW_HOME`` set, the same command as r16:
+
+.. code-block:: text
+
+   make signoff FLOW_CORES=7 "SIGNOFF_FLAGS=--release --record"
+
+It started at 06:13. A0 was placed at 06:24 and had its global route at
+06:40; B0 was placed at 06:35 and had its global route at 06:51. A0's
+routing stage ended at 08:16 with the figures of d19; the three repeaters of
+its first repair round stood on macros' other sides (``cfbef97``), with the
+same slack and no pin over the limit:
+
+.. code-block:: text
+
+   eco routed: worst hold 0.080 ns, worst setup 0.042 ns, 53 slew violations
+   eco repaired: worst hold 0.088 ns, worst setup 0.150 ns, 0 slew violations
+   antennas: 4 repair rounds after detailed routing, which left 0 markers
+   eco after the antenna rounds (1): worst hold 0.087 ns, worst setup 0.152 ns, 0 slew violations
+   transitions: 0 markers after the last detailed route
+
+B0's routing stage ran to its end at 08:33. Six of the first round's seven
+halfway repeater points lay on a bank and moved to its other sides; the
+second round put one more so. The four pins left over the limit after the
+repair were under it once the antenna rounds had routed their nets again, so
+no transition round ran:
+
+.. code-block:: text
+
+   eco routed: worst hold 0.037 ns, worst setup 0.280 ns, 205 slew violations
+   eco repaired: worst hold 0.066 ns, worst setup 0.258 ns, 10 slew violations
+   eco repaired again: worst hold 0.066 ns, worst setup 0.258 ns, 4 slew violations
+   antennas: 3 repair rounds after detailed routing, which left 0 markers
+   eco after the antenna rounds (1): worst hold 0.064 ns, worst setup 0.266 ns, 0 slew violations
+   transitions: 0 markers after the last detailed route
+
+The ECO's stage on B0's routed database wrote its final database at 08:42.
+Every project step passed: ``remap: 9 passed``, ``remap_b0: 7 passed`` and
+``remap_b0_eco: 7 passed`` ahead of the sign-off runs. Each of the three
+sign-off runs then stopped at its start:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+and make ended at 09:01 with ``remap: 9 passed, 1 failed``, ``remap_b0: 7
+passed, 1 failed`` and ``remap_b0_eco: 7 passed, 1 failed``. Sign-off's
+figures are recorded with ``--record`` in a run without the release bars,
+and the file is committed before a release run, which compares with it.
+
+The layouts are ``a0-18``, ``b0-13`` and ``eco-4``.
+
+Run ``rec17``
+-------------
+
+``signoff run signoff/remap.toml --record``, then the same for
+``remap_b0.toml`` beside it and, once A0's had ended, for
+``remap_b0_eco.toml``, in r17's clone and build folder, under the same empty
+home folder; ``lock`` is not applicable in a clone outside the main
+checkout. A0's took 51 minutes and B0's 46:
+
+.. code-block:: text
+
+   SIGNOFF PASS remap: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF FAIL remap_b0 (not signed off): 29 passed; failed: electrical; not applicable: lock, levels, faults, record
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: out_data[1]
+
+The ECO's, started after A0's had ended, took 46 minutes and failed on the
+same port, which the ECO takes from B0 unchanged; its goals (0 cells moved,
+added or removed, 4 nets rerouted) and the seven ``frozen`` items passed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL remap_b0_eco (not signed off): 29 passed; failed: electrical; not applicable: lock, levels, faults, record
+
+In B0 the register of ``out_data[1]``, which ends chain 8, drove the port
+and its chain's scan-out buffer with no port buffer between. B0's netlist
+comes from A0's without A0's port buffers, and B0's placement holds the nets
+around the stitching buffers while the placer buffers the ports, which
+passes over a held net. In r15 the same register was that of
+``out_data[0]``, and a buffer that the clock tree stage's repair put between
+the register and the port covered it from then on; in r17 no repair did. ``990e64b``
+buffers each such port after global placement (doc/physical.rst, B0).
+
+Every other check of B0 passed. The figures that the A0 and B0 runs wrote
+into ``runs/signoff.csv`` (``a0-18`` and ``b0-13``), against release 1.1's
+``a0-13`` and ``b0-8``:
+
+=====================  ==========  ==========  ==========  ==========
+Figure                 ``a0-13``   ``a0-18``   ``b0-8``    ``b0-13``
+=====================  ==========  ==========  ==========  ==========
+synth_cells            49,531      49,101      49,531      49,101
+cell_area_um2          742,506     739,601     734,613     734,740
+wire_length_um         3.37507e6   3.36294e6   3.49744e6   3.49431e6
+power_mw               159.7       159.298     158.228     159.286
+setup_slack_ns         0.263602    0.124817    0.092794    0.256073
+hold_slack_ns          0.072182    0.086966    0.053926    0.063617
+timed_endpoints        55,202      52,873      55,209      52,907
+exceptions             8           9           8           9
+excepted_endpoints     4,926       324         4,980       324
+=====================  ==========  ==========  ==========  ==========
+
+The other recorded figures (block time 513, die and core area, period
+12 ns, 52 ns of maximum delays) did not change. A0's worst setup path runs
+from ``m_axi_rvalid`` to the AXI reader's clock gate, and B0's from
+``cmd_valid`` to the command parser's. Other A0 figures of this run: IR drop
+0.587% (10.6 mV), 67,770 placed cells, clock pin slew
+122.3 ps, port skew 0.171 ns (core clock) and 0.131 ns (video clock) at
+ss_100C_1v60, and the worst cell 13.8 um from a tap; B0's: IR drop 0.523%,
+68,918 placed cells, clock pin slew 130.8 ps, port skew 0.211 and 0.163 ns.
+The ECO's row (``eco-4``) holds B0's slack, endpoints and areas, with 49,290
+cells in its reference netlist (49,353 in ``eco-1``), 159.45 mW and
+3.49434e6 um of wire. The committed ``runs/signoff.csv`` is the file that
+the three runs left in r17's clone.
+
 What is left for release 1.2
 ----------------------------
 
-The release run itself, from a clean clone, with ``--release --record``
-(``record`` could not pass against release 1.1's figures). Before it, B0's
-routing stage should be run once from its global route with ``cfbef97``,
-since no routed run has tried that rule; B0's and the ECO's sign-off from
-the current sources have not run at all.
+B0 laid out again with the port buffer of ``990e64b`` through routing and
+sign-off, and then the release run, from a clean clone, with ``--release``
+alone, since ``runs/signoff.csv`` now holds the figures of ``rec17``. A0 is
+expected to build as ``a0-18``, since none of its inputs changed. B0 and the
+ECO will differ from ``b0-13`` and ``eco-4`` by the port buffer and what
+follows from it; ``record`` allows them 2% (0.24 ns on a slack), and
+exceptions and excepted endpoints, which must match, do not depend on the
+layout. If it fails on
+that, the figures are recorded again from the release run's build and the
+release run is repeated.

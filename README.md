@@ -14,7 +14,8 @@ B0's routed database in metal.
 ![Routed remap, A0 outline, signal wires only](doc/layout_routed.png)
 
 The picture (`make picture`) shows the signal wires of the routed A0
-database of release run `r13` (`a0-13`, commit `5e1344e`): banks in two rows
+database of run `r17` (`a0-18`, commit `e2b070f`; runs, Release 1.2), which
+passed sign-off in run `rec17` but is not yet a release: banks in two rows
 around the central channel, the list buffer in the west of the channel, and
 the output FIFO beside the east pins. Nets between the channel and the bank
 rows pass through the gaps between the banks and between the two list buffer
@@ -153,24 +154,39 @@ case `residency`, third plane), and the shift constraints hold both reset
 pins at 1, as the specification's Test mode now requires, with the reset
 pins' exceptions in `func` and the flow only. B0 keeps its delivered width
 of 7,371 core sites rather than deriving it again from each netlist, since
-the mended netlist would have given one site less. Every layout figure in
-this README comes from release 1.1's sources. A0, B0 and the B0 ECO have not
-yet been signed off from the current ones (runs, Mended sources; runs,
+the mended netlist would have given one site less. The targets table's
+figures come from release 1.1's sources; the picture and the figures of this
+section from the current ones. No release run has yet signed off A0, B0
+and the B0 ECO from the current sources (runs, Mended sources; runs,
 Release 1.2); a released design builds from its tag (`git checkout v1.1`,
 then `make signoff`).
 
 Release 1.2's first release run, `r16`, stopped in B0's routing stage, and
-the routing stage has been mended three times since: an output port over the
+the routing stage has been mended four times since: an output port over the
 transition limit gets a repeater, the tree's own guides are given back to
 the trunk and level nets after each incremental global route (B0 stopped on
-two of them, DRT-0218), and the post-route repair leaves the tap cells
-locked and checks antennas after its last round (A0 from r16's layout failed
-sign-off's tap distance and antenna checks). B0's routing stage now runs to
-its end, but leaves two nets over the transition limit (Open, below). Sign-off's `record` check
-compares with `runs/signoff.csv`, which still holds release 1.1's figures,
-and the mended constraints move three of them (timed endpoints, exceptions,
-excepted endpoints) beyond its tolerance, so the next release run records
-its own figures (`SIGNOFF_FLAGS="--release --record"`).
+two of them, DRT-0218), the post-route repair leaves the tap cells locked
+and checks antennas after its last round (A0 from r16's layout failed
+sign-off's tap distance and antenna checks), and a halfway repeater that
+falls on a macro goes to one of its other two sides. The second release
+run, `r17` (commit `e2b070f`), laid out A0, B0 and the B0 ECO, and every
+project step passed; each sign-off run stopped at its start, because
+sign-off does not take `--record` with `--release`. The figures were then
+recorded in runs of their own on r17's build folder (run `rec17`):
+
+```
+SIGNOFF PASS remap: 29 passed; not applicable: lock, frozen, levels, faults, record
+SIGNOFF FAIL remap_b0 (not signed off): 29 passed; failed: electrical; not applicable: lock, levels, faults, record
+```
+
+B0 failed one item: the register of `out_data[1]`, which ends a scan chain,
+drove that port with no buffer of its own, since B0's placement holds the
+nets around the stitching buffers while the placer buffers the ports. B0's
+placement now buffers such a port after global placement (`990e64b`).
+`runs/signoff.csv` holds the figures of `a0-18`, `b0-13` and the ECO's
+`eco-4` from rec17, which a release run compares with (the mended
+constraints had moved timed endpoints, exceptions and excepted endpoints
+beyond the tolerance of release 1.1's figures).
 
 Closed: every target of the specification on both outlines and the B0 ECO,
 in one `make signoff` of the release commit `9ba06f1` (release 1.1), with
@@ -187,9 +203,9 @@ and stage on B0's routed database, with at most two sign-off runs at once
 It ends with one line of result for each. `signoff/pending` lists one open
 item, the block time of four new tiles a block (targets, above).
 
-`runs/signoff.csv` holds the
-figures of `a0-13` and `b0-8` (run `rec13`; runs, After release 1.0) and of
-`eco-1`.
+`runs/signoff.csv` holds the figures of run `rec17` (above; runs, Release
+1.2); release 1.1 was compared with those of `a0-13` and `b0-8` (run
+`rec13`; runs, After release 1.0) and of `eco-1`.
 
 Since release 1.0 the hand-off LEF of every outline gives each signal pin
 the partial metal, side wall and cut areas of its net inside the block per
@@ -204,19 +220,16 @@ delay cell is added, which no routed run has done.
 Open:
 - The block time of four new tiles a block at `DECODE_SAMPLES` 2: 1,535 core
   clocks at worst, over 528 (`signoff/pending`; targets, above).
-- A0, B0 and the B0 ECO from the current sources: not signed off (runs,
-  Release 1.2). A0 from r16's layout (`a0-17`, run `d17`) failed sign-off on
-  9 cells up to 20.47 um from a tap and 2 nets over an antenna rule. With
-  the flow's mends for both (`5d39426`), A0's routing stage (run `d19`)
-  moved no tap cell and ended with no net over a rule and 0 markers; that
-  layout has not been finished or signed off.
-- B0's routing stage from the current sources (run `d18`) ends with 0
-  markers but 12 pins over the 0.5 ns transition limit, up to 0.57 ns, on two
-  nets that cross a bank to registers between the bank and the core's edge:
-  the post-route repair moved a halfway repeater that fell on a bank to the
-  nearest side, which here was the driver's, so each round added a repeater
-  beside the last. The repair now takes one of the bank's other two sides;
-  that has not been routed.
+- Release 1.2 is not made: no release run of the current sources has signed
+  off (runs, Release 1.2). A0 from them (`a0-18`) passed sign-off outside a
+  release run (`rec17`). B0 (`b0-13`) failed on the unbuffered port
+  `out_data[1]`; the placement step that mends it has not yet been through
+  routing and sign-off. The ECO's sign-off on `b0-13` (`eco-4`) ran only in
+  rec17 (runs, Release 1.2).
+- B0's post-route repair of r17 still left 4 pins over the transition limit
+  after its second round; the antenna rounds' new wires took them under it,
+  so no transition round was needed. Whether the repair alone would have
+  ended under the limit is not known.
 - The case `four_new_tiles` has blocks of four to six tiles, not the 16-tile
   blocks of the design review's DR-2, and fetches tiles again in every block
   row.
@@ -274,7 +287,7 @@ reruns nothing.
 | `make ci` | the test command: lint, the test of the flow's input copy and its fault run, model self-tests, case regeneration check, the slot unit bench, the position walk unit bench and its run against a copy with the position walk mutant (which must fail), the four-state bench and its fault run, `signoff run --only lock,design,coverage` and `--only lock,design,bench,mutants`, the ECO configuration's `--only lock,design,bench` on the patched copy, the patched bench on the released RTL (which must fail on the outstanding count alone) and the patch check's fault run, the flow through placement with its checks and the floorplan and chain check, that check on a database with one bank turned over, on one with a delay cell 40 um from its macro pin and on one with a chain opened (all must fail), the post-route step that places a new delay cell beside its macro pin register, run on that delay cell (the check must then pass, with 2 um of the reach left) and with the old placement (which must fail), the ECO's search and rewiring on the placed database and on its own result (which must find nothing), the scan shift simulation and its fault run, and `signoff run --early` on the placed database |
 | `make signoff` | everything from the sources to GDS for both outlines and the B0 ECO: A0 through placement, then A0 and B0 (from A0's placed netlist) side by side to GDS; then, side by side for A0 (once A0 is routed), B0 and the ECO (once B0 is routed; the ECO first builds its patched copy and reference netlist and runs its stage on B0's routed database), the floorplan and chain check on the routed database, the scan shift simulation on the final netlist, the clock report at three corners, the hand-off views with their checks, and every sign-off check, with A0's four-state bench, clock report fault run and hand-off fault runs, B0's outline fault run and pin comparison with its fault run, and the ECO's pin comparison; each outline's sign-off run comes after its checks, B0's also after the ECO's checks and the ECO's after A0's sign-off run, so that at most two go at once; it ends with one line of result for each |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, with every sign-off run under the release bars (every check, nothing open) |
-| `signoff run signoff/remap.toml --record` | the whole sign-off on a built tree, writing its figures to `runs/signoff.csv`, which the `record` check compares later runs with |
+| `signoff run signoff/remap.toml --record` | the whole sign-off on a built tree, writing its figures to `runs/signoff.csv`, which the `record` check compares later runs with; sign-off refuses `--record` with `--release`, so the file is written and committed before a release run |
 | `make bench`, `make mutants` | the testbench, and the testbench with mutants, under sign-off |
 | `make bench-four-new-tiles` | outside CI: the bench on the case `four_new_tiles` (lookahead 4, AXI first-beat latency 16), which fails while a block takes over 528 core clocks; it fails today, the open item of `signoff/pending` |
 | `make model` | the Murphi models of the slot protocol (outside CI) |

@@ -412,3 +412,13 @@ SRAM macros' typical-only timing view and are estimates.
      - sign-off: 0 (all three)
      - 67,770 placed, 739,601 (A0); 68,918, 734,740 (B0); ECO: 0 cells moved, added or removed, 4 nets rerouted
      - Release 1.2
+   * - ``d21``
+     - ``990e64b``
+     - B0 from its placement with the port buffer, in a copy of r17's build: ``out_data[1]`` buffered; routing stage: first detailed route 0 markers, the post-route repair's routed changes left setup -0.201 ns and 130 pins over the transition limit, and the second round stopped with signal 11 in the detailed router's pin access, no database written
+     - +0.125 (B0, routed, before repair), -0.201 (after the first round)
+     - 
+     - +0.058 (B0, routing stage's extraction)
+     - 
+     - 0 markers after the first detailed route
+     - 
+     - Release 1.2

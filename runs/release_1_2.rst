@@ -349,16 +349,57 @@ cells in its reference netlist (49,353 in ``eco-1``), 159.45 mW and
 3.49434e6 um of wire. The committed ``runs/signoff.csv`` is the file that
 the three runs left in r17's clone.
 
+Run ``d21``
+-----------
+
+A clone of ``990e64b`` with a copy of r17's build folder (without its
+sign-off, hand-off and ECO results), ``make b0-finish FLOW_CORES=7``: B0
+from its placement, to try the port buffer. Placement (09:38) gave
+``out_data[1]`` its buffer and no other port one:
+
+.. code-block:: text
+
+   b0: 1730 nets around stitching buffers released after global placement
+   b0: 1 output ports buffered after global placement: {out_data[1]}
+
+From there B0 differs from ``b0-13``. Its global route (09:53) guided one
+trunk or level net again (r17: four). The routing stage's first detailed
+route left 0 markers, but the post-route repair went worse than in any
+earlier B0: its changes, routed, left setup at -0.201 ns (three endpoints
+at the AXI reader's clock gate) and 130 pins over the transition limit,
+where r17 had +0.258 ns and 10. The second round's setup repair removed a
+buffer and sized a cell (+0.118 ns on estimated wires), and OpenROAD then
+stopped with signal 11 in the detailed router's pin access
+(``drt::FlexPA::genInstRowPattern``), 55 minutes into the stage, with no
+database written:
+
+.. code-block:: text
+
+   eco routed: worst hold 0.058 ns, worst setup 0.125 ns, 228 slew violations
+   eco transitions repaired: worst hold 0.058 ns, worst setup 0.125 ns, 0 slew violations
+   eco: 373 cells added or resized, 498 nets routed again
+   eco repaired: worst hold 0.058 ns, worst setup -0.201 ns, 130 slew violations
+   [INFO RSZ-0059] Removed 1 buffers.
+   eco transitions repaired: worst hold 0.058 ns, worst setup -0.027 ns, 54 slew violations
+   Signal 11 received
+
+Which buffer the setup repair removed, why the first round's routed changes
+came out so far from their estimate, and what the router met, were not
+found: the stage writes no database when it stops. Buffer removal on a
+routed database ran once before without a fault (A0 of r15). The same
+stage was started again from d21's global route (run ``d22``) to see
+whether it stops at the same place.
+
 What is left for release 1.2
 ----------------------------
 
 B0 laid out again with the port buffer of ``990e64b`` through routing and
-sign-off, and then the release run, from a clean clone, with ``--release``
+sign-off: its routing stage stopped in d21, and that is now the first thing
+to mend. Then the release run, from a clean clone, with ``--release``
 alone, since ``runs/signoff.csv`` now holds the figures of ``rec17``. A0 is
 expected to build as ``a0-18``, since none of its inputs changed. B0 and the
 ECO will differ from ``b0-13`` and ``eco-4`` by the port buffer and what
 follows from it; ``record`` allows them 2% (0.24 ns on a slack), and
 exceptions and excepted endpoints, which must match, do not depend on the
-layout. If it fails on
-that, the figures are recorded again from the release run's build and the
-release run is repeated.
+layout. If it fails on that, the figures are recorded again from the
+release run's build and the release run is repeated.

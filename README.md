@@ -182,7 +182,8 @@ SIGNOFF FAIL remap_b0 (not signed off): 29 passed; failed: electrical; not appli
 B0 failed one item: the register of `out_data[1]`, which ends a scan chain,
 drove that port with no buffer of its own, since B0's placement holds the
 nets around the stitching buffers while the placer buffers the ports. B0's
-placement now buffers such a port after global placement (`990e64b`).
+placement now buffers such a port after global placement (`990e64b`), and
+with that B0's routing stage stopped in its post-route repair (Open, below).
 `runs/signoff.csv` holds the figures of `a0-18`, `b0-13` and the ECO's
 `eco-4` from rec17, which a release run compares with (the mended
 constraints had moved timed endpoints, exceptions and excepted endpoints
@@ -223,9 +224,13 @@ Open:
 - Release 1.2 is not made: no release run of the current sources has signed
   off (runs, Release 1.2). A0 from them (`a0-18`) passed sign-off outside a
   release run (`rec17`). B0 (`b0-13`) failed on the unbuffered port
-  `out_data[1]`; the placement step that mends it has not yet been through
-  routing and sign-off. The ECO's sign-off on `b0-13` (`eco-4`) ran only in
-  rec17 (runs, Release 1.2).
+  `out_data[1]`. With the placement step that mends it (`990e64b`), B0's
+  routing stage stopped (run `d21`): the post-route repair's routed changes
+  left setup at -0.201 ns and 130 pins over the transition limit, and in its
+  second round OpenROAD stopped with signal 11 in the detailed router's pin
+  access, writing no database. The cause is not known, so `make signoff`
+  from the current sources does not complete B0 or the ECO. The ECO's
+  sign-off on `b0-13` (`eco-4`) ran only in rec17 (runs, Release 1.2).
 - B0's post-route repair of r17 still left 4 pins over the transition limit
   after its second round; the antenna rounds' new wires took them under it,
   so no transition round was needed. Whether the repair alone would have

@@ -342,10 +342,13 @@ proc eco_route_changes {masters before orients places} {
 # load models (EST-0027): a transition repair here (repair_design) put
 # clkbuf_1 buffers on nets of 350 um and more, 3 ns at ss_100C_1v60 once
 # routed (runs, Fifth full pass). The nets from the macro pin registers are
-# held.
+# held. No buffer is removed: the resizer keeps only a buffer between two
+# ports, so a port buffer could go, and in B0 of runs d21 and d22 the
+# detailed route after such a removal stopped with signal 11 in its pin
+# access, where the same round without it routed (run d23).
 proc eco_repair_setup {} {
   remap::hold_macro_pin_nets 1
-  if {[catch {repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning} message]} {
+  if {[catch {repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
     puts "eco: setup repair stopped with an error: $message"
   }
 }

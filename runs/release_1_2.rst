@@ -390,12 +390,34 @@ routed database ran once before without a fault (A0 of r15). The same
 stage was started again from d21's global route (run ``d22``) to see
 whether it stops at the same place.
 
+Runs ``d22`` and ``d23``
+------------------------
+
+Both from d21's global route, side by side, 7 threads each. d22, with the
+same sources, stopped at the same place with signal 11, after the same
+lines. d23 ran the post-route setup repair without buffer removal
+(``repair_timing -skip_buffer_removal``) and routed the second round:
+
+.. code-block:: text
+
+   eco repaired: worst hold 0.058 ns, worst setup -0.201 ns, 130 slew violations
+   eco transitions repaired: worst hold 0.058 ns, worst setup 0.120 ns, 0 slew violations
+   eco: second round, 4 cells added or resized, 8 nets routed again
+   eco repaired again: worst hold 0.058 ns, worst setup 0.060 ns, 34 slew violations
+
+The post-route setup repair keeps every buffer since then. d23 was still in
+its antenna rounds when this record was written, with 34 pins over the
+transition limit for the transition rounds to repair, and it was not
+finished; why the first round's routed changes came out at -0.201 ns and
+130 pins, against 0 pins on their estimate, was not found.
+
 What is left for release 1.2
 ----------------------------
 
 B0 laid out again with the port buffer of ``990e64b`` through routing and
-sign-off: its routing stage stopped in d21, and that is now the first thing
-to mend. Then the release run, from a clean clone, with ``--release``
+sign-off: its routing stage stopped in d21 and d22, and routed past that
+point in d23 without buffer removal, which is now the flow's; that stage
+has not run to its end. Then the release run, from a clean clone, with ``--release``
 alone, since ``runs/signoff.csv`` now holds the figures of ``rec17``. A0 is
 expected to build as ``a0-18``, since none of its inputs changed. B0 and the
 ECO will differ from ``b0-13`` and ``eco-4`` by the port buffer and what

@@ -228,8 +228,11 @@ Open:
   routing stage stopped (run `d21`): the post-route repair's routed changes
   left setup at -0.201 ns and 130 pins over the transition limit, and in its
   second round OpenROAD stopped with signal 11 in the detailed router's pin
-  access, writing no database. The cause is not known, so `make signoff`
-  from the current sources does not complete B0 or the ECO. The ECO's
+  access, after the setup repair had removed a buffer, writing no database;
+  d22 stopped the same way. Without buffer removal, which the post-route
+  repair now leaves out, d23 routed that round (setup +0.060 ns, 34 pins
+  over the limit) but was not run to its end, so whether `make signoff`
+  from the current sources completes B0 and the ECO is not known. The ECO's
   sign-off on `b0-13` (`eco-4`) ran only in rec17 (runs, Release 1.2).
 - B0's post-route repair of r17 still left 4 pins over the transition limit
   after its second round; the antenna rounds' new wires took them under it,

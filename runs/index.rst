@@ -423,7 +423,7 @@ SRAM macros' typical-only timing view and are estimates.
      - 
      - Release 1.2
    * - ``d22``, ``d23``
-     - ``e2a47d3``; d23 with the setup repair's buffer removal left out
+     - ``990e64b`` (d22); ``e2a47d3`` with the setup repair's buffer removal left out (d23)
      - B0's routing stage from d21's global route: d22 stopped as d21 (signal 11); d23 routed the second round (setup +0.060 ns, 34 pins over the transition limit) and was not finished
      - +0.060 (d23, after the second round)
      - 

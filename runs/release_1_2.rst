@@ -419,7 +419,8 @@ sign-off: its routing stage stopped in d21 and d22, and routed past that
 point in d23 without buffer removal, which is now the flow's; that stage
 has not run to its end. Then the release run, from a clean clone, with ``--release``
 alone, since ``runs/signoff.csv`` now holds the figures of ``rec17``. A0 is
-expected to build as ``a0-18``, since none of its inputs changed. B0 and the
+expected to build as ``a0-18``: its only changed input is the setup
+repair's buffer removal, which its repair in r17 did not use. B0 and the
 ECO will differ from ``b0-13`` and ``eco-4`` by the port buffer and what
 follows from it; ``record`` allows them 2% (0.24 ns on a slack), and
 exceptions and excepted endpoints, which must match, do not depend on the

@@ -460,10 +460,14 @@ legalization, where A0's stitching puts it. The placer's port buffering
 passes over a net that is marked, and the register that ends a chain drives
 its ``scan_out`` buffer on such a net; where that register also drives an
 output port, as ``out_data[1]`` in B0 of run r17, the port had no buffer of
-its own, which sign-off's electrical check requires. So
-``flow/global_place_b0.tcl`` also gives each output port that is left without
-a buffer (a tie cell aside, as in A0) a ``buf_4`` at its pin, and stops if a
-port is still without one. Placement, repair, hold buffers and clock
+its own, which sign-off's electrical check requires. So B0's routing stage
+(``flow/transitions_route.tcl``, ``REMAP_ROUTE_PORT_BUFFERS``), after its
+last transition round, gives each output port that is left without a buffer
+(a tie cell aside, as in A0) a ``buf_4`` at its pin, places and routes the
+port's nets alone with the other cells locked, repairs antennas, and stops if
+a port is still without one. Added at global placement, the same buffer
+changed every later step, and the post-route repair then left setup at
+-0.136 ns (runs, Release 1.2). Placement, repair, hold buffers and clock
 trees are B0's own, so B0's cells differ from A0's only in sizes, buffers and
 cloned clock gates.
 

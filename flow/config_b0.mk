@@ -12,3 +12,7 @@ export POST_FLOORPLAN_TCL =
 
 # placement: chains already stitched
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_b0.tcl
+
+# routing: output ports left without a buffer get one after the repairs
+# (flow/transitions_route.tcl)
+export REMAP_ROUTE_PORT_BUFFERS = 1

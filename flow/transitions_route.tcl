@@ -45,6 +45,69 @@ proc transition_rounds {limit} {
 
 puts "transitions: [transition_rounds 2] rounds after the antenna rounds"
 
+# B0 only (REMAP_ROUTE_PORT_BUFFERS): an output port still driven by logic
+# gets a buf_4 of its own at its pin, in a round of its own after every
+# repair. B0's netlist comes without A0's port buffers, and the placer's
+# port buffering passes over the nets that B0 holds around the stitching
+# buffers: in B0 of run r17 the register that ends chain 8 drove out_data[1]
+# and its scan-out buffer with no port buffer, which sign-off's electrical
+# check failed. The same buffer added at global placement (runs d21 to d24)
+# changed every later step, and the post-route repair then left B0's setup
+# at -0.136 ns; here it changes only the port's own nets. A port driven by a
+# buffer or a tie cell keeps it.
+proc port_unbuffered {bterm} {
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    return 1
+  }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  return [expr {![regexp {^sky130_fd_sc_hd__(buf_[0-9]+|conb_1)$} [$master getName]]}]
+}
+
+proc port_buffer_round {} {
+  set ports {}
+  foreach bterm [[remap::block] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getSigType] eq "SIGNAL" && [port_unbuffered $bterm]} {
+      lappend ports $bterm
+    }
+  }
+  if {[llength $ports] == 0} {
+    return {}
+  }
+  set before [eco_net_pins]
+  set masters [eco_masters]
+  set orients [remap::macro_pin_register_orients]
+  set places [remap::macro_pin_register_places]
+  global_route -start_incremental
+  lassign [remap::core] core_x0 core_y0 core_x1 core_y1
+  set names {}
+  foreach bterm $ports {
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2000.0, $core_x0 + 2.0), $core_x1 - 5.0)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2000.0, $core_y0 + 2.0), $core_y1 - 5.0)}]
+    set port [get_ports -quiet [$bterm getName]]
+    if {[llength $port] != 1} {
+      error "transitions: no timing port for [$bterm getName]"
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $port -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_buffer_output
+    if {[port_unbuffered $bterm]} {
+      error "transitions: [$bterm getName] still has no buffer of its own"
+    }
+    lappend names [$bterm getName]
+  }
+  lassign [eco_route_changes $masters $before $orients $places] added rerouted
+  puts "transitions: port buffers, $added cells added, $rerouted nets routed again"
+  eco_report "port buffers"
+  puts "transitions: port buffers, [antenna_rounds {diodes buffers diodes} "antennas after the port buffers"] antenna rounds"
+  return $names
+}
+
+if {[info exists ::env(REMAP_ROUTE_PORT_BUFFERS)] && $::env(REMAP_ROUTE_PORT_BUFFERS)} {
+  set names [port_buffer_round]
+  puts "transitions: [llength $names] output ports buffered after the repairs: $names"
+}
+
 # Extraction orders each net's wires and drops the router's patches: in run
 # r10 the routed database of A0 had 5,315 patch rectangles, and none once
 # extract_parasitics had read it. A0 of run r11 ended on this check's

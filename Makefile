@@ -135,6 +135,16 @@ mutants:
 bench-four-new-tiles:
 	sh tb/block_time/run.sh four_new_tiles $(BUILD)/bench/four_new_tiles
 
+# Block time with two new tiles a block against the AXI first-beat latency,
+# outside CI and sign-off's bench: the case two_new_tiles at latencies 10 to
+# 100, with four outstanding bursts (the released RTL) and with the B0 ECO's
+# two (its patched copy). It prints the figures and fails only on a run that
+# fails for another reason than the block time.
+.PHONY: bench-two-new-tiles
+bench-two-new-tiles: eco-src
+	$(PYTHON) tb/block_time/latency_sweep.py design.json $(BUILD)/bench/two_new_tiles 10 100 2 --jobs 4
+	$(PYTHON) tb/block_time/latency_sweep.py $(ECO_BUILD)/design_patched.json $(BUILD)/bench/two_new_tiles_eco 10 100 2 --jobs 4
+
 # no control output unknown after reset, in Icarus from x
 four-state:
 	sh tb/four_state/run.sh rtl $(BUILD)/fourstate/pass

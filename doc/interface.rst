@@ -553,7 +553,7 @@ Collisions
      - The video reset reaches ``cmd_ready`` through a two-stage synchronizer.
    * - A full list ring
      - The walker offers no list burst until the prefetcher frees beats. Tile bursts go on, and no error is raised.
-     - The records kept for open blocks take at most 152 of the 256 beats, so the walker always has room for the next record.
+     - The records kept for blocks in the block queue take at most 152 of the 256 beats, so the walker always has room for the next record.
    * - A fetch that finds no free slot
      - The prefetcher waits and retries.
      - It is an error only when no block is queued or being filtered (see the specification, section Slot protocol).

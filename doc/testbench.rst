@@ -79,10 +79,14 @@ Runs
 
 A run is selected with ``+test=<run>``. ``+case=<case>`` replaces the run's
 case and ``+seed=<n>`` changes the random choices of the models. Sign-off runs
-every run in the table but ``four_new_tiles``, which ``make
-bench-four-new-tiles`` builds and runs alone (``tb/block_time/run.sh``). That
-target prints the run's block time and fails when the run fails or the figure
-is above 528.
+every run in the table but ``four_new_tiles`` and ``two_new_tiles``. ``make
+bench-four-new-tiles`` builds the first and runs it alone
+(``tb/block_time/run.sh``); that target prints the run's block time and fails
+when the run fails or the figure is above 528. ``make bench-two-new-tiles``
+runs the second at AXI first-beat latencies of 10 to 100 clocks, on the
+released RTL and on the B0 ECO's patched copy
+(``tb/block_time/latency_sweep.py``), and prints each lookahead's worst block
+and the largest latency up to which it is within 528.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +104,10 @@ is above 528.
      - ``four_new_tiles``
      - as ``workload``, but with AXI first-beat latency 16; four new tiles in every block but a row's first and last, at lookahead 4
      - as ``workload``; not a sign-off run, and at ``DECODE_SAMPLES`` 2 it fails (listed as open)
+   * - ``two_new_tiles``
+     - ``two_new_tiles``
+     - as ``workload``, but with the AXI first-beat latency of ``+latency=<n>`` (30 without it); one block row of 40 blocks, block 0 with four new tiles, blocks 1 to 38 with two and block 39 with none, two planes at each lookahead from 3 to 8
+     - as ``workload``, and each plane's mean and worst are taken from block 1 on; not a sign-off run
    * - ``edges``
      - ``edges``
      - random ``out_ready``, latency 8 to 60, the next plane's words offered only after the plane ends

@@ -346,6 +346,33 @@ def four_new_tiles_case():
     return case
 
 
+def two_new_tiles_case():
+    case = Case("two_new_tiles", "one block row of 40 blocks at scale 1 from a 1280x800 camera, each block reading "
+                                 "two tile columns and two tile rows, so that block 0 brings in four new tiles, "
+                                 "blocks 1 to 38 two and block 39 none; at each lookahead from 3 to 8 one plane "
+                                 "over image tiles and one over noise tiles of the largest size")
+    base = CAMERA_BASES[0]
+
+    # The planes read only the camera's top four tile rows, so only they are written. Rows 2 and 3 hold
+    # noise, whose tiles take the most beats and so the longest fetch.
+    rng = random.Random(122)
+    noise = [[rng.randrange(256) for _ in range(1280)] for _ in range(2 * TILE_HEIGHT)]
+    directory = case.add_camera(base, make_image(1280, 2 * TILE_HEIGHT, 121) + noise)
+    largest = len(encode_tile([0, 255] * (TILE_WIDTH * TILE_HEIGHT // 2)))
+    assert all(beats == largest for (_, ty), (_, beats) in directory.items() if ty >= 2)
+    bases = [base, 0, 0, 0]
+    for lookahead in range(3, 9):
+        for row in (0, 2):
+            plane = Plane(1280, 16, 1280, 800, 0, 0)
+            corners = grid_from(lambda u, v: (u + 8.0, v + 16.0 * row + 8.0), plane)
+            records = case.records(plane, 0, base, corners)
+            fetches = [sum(e.fetch for e in record.entries) for record in records]
+            assert fetches == [4] + [DECODE_SAMPLES] * 38 + [0], fetches
+            plane = case.with_list(plane, records)
+            case.add_plane(plane, catmull_rom_table(), bases, lookahead, WORKLOAD_PLANE)
+    return case
+
+
 def edges_case():
     case = Case("edges", "taps clamped at all four plane edges, footprints on tile edges in x and y")
     base = CAMERA_BASES[1]
@@ -640,7 +667,7 @@ def commands_case():
 
 CASE_BUILDERS = [workload_case, edges_case, chroma_case, residency_case, slots32_case, slots33_case,
                  malformed_case, axi_error_case, config_case, commands_case, defaults_case,
-                 four_new_tiles_case]
+                 four_new_tiles_case, two_new_tiles_case]
 
 
 # statistics

@@ -1169,14 +1169,29 @@ module remap_tb;
 
   // block time runs outside sign-off
 
+  // mean block time of each measured plane, from block plane_first_block on: a block's time ends
+  // at its out_last beat and starts at the previous block's
+  longint plane_block_cycle;
+  longint plane_block_total;
+  int plane_block_count;
+  int plane_block_worst;
+  int plane_first_block = 3;
+
   // These runs are set up here, after the run, because the B0 ECO patch must find every line
-  // above at its own place.
+  // above at its own place. The run two_new_tiles takes its AXI first-beat latency from
+  // +latency=<n> (30 when it is missing) and measures each plane from block 1.
   function automatic bit configure_block_time_run();
-    if (test_name != "four_new_tiles")
+    if (test_name == "four_new_tiles") begin
+      latency_min = 16;
+    end else if (test_name == "two_new_tiles") begin
+      latency_min = 30;
+      void'($value$plusargs("latency=%d", latency_min));
+      plane_first_block = 1;
+    end else begin
       return 1'b0;
+    end
+    latency_max = latency_min;
     ready_mode = READY_ALWAYS;
-    latency_min = 16;
-    latency_max = 16;
     axi_gap_percent = 0;
     arready_percent = 100;
     cmd_gap_percent = 0;
@@ -1185,13 +1200,6 @@ module remap_tb;
     return 1'b1;
   endfunction
 
-  // mean block time of each measured plane
-
-  longint plane_block_cycle;
-  longint plane_block_total;
-  int plane_block_count;
-  int plane_block_worst;
-
   always @(run_blocks) begin
     longint interval;
     if (run_blocks == 0) begin
@@ -1199,7 +1207,7 @@ module remap_tb;
       plane_block_count = 0;
       plane_block_worst = 0;
     end else begin
-      if (run_blocks >= 4) begin
+      if (run_blocks > plane_first_block) begin
         interval = run_block_cycle - plane_block_cycle;
         plane_block_total = plane_block_total + interval;
         plane_block_count = plane_block_count + 1;

@@ -73,7 +73,7 @@ all three columns.
 
 | Target (specification) | Limit | A0: `a0-13` (`r13`, `5e1344e`) | B0: `b0-8` (`r13`, `5e1344e`) | B0 ECO: `eco-1` (`de9771b`, on `b0-8`) | Source |
 |---|---|---|---|---|---|
-| Block time, sustained workload at `DECODE_SAMPLES` 2, with at most two new tiles a block, lookahead 4 and AXI first-beat latency 30 | at most 528 core clocks | 513, and 1,535 (mean 1,017.4) with four new tiles a block, open | 513, and as A0 with four new tiles a block (same RTL) | 513 (two bursts), and 1,536 (mean 1,017.4) with four new tiles a block, open | sign-off `bench`; four new tiles a block at lookahead 4 and latency 16: `make bench-four-new-tiles` (runs, Four new tiles a block) |
+| Block time, sustained workload at `DECODE_SAMPLES` 2, with at most two new tiles a block, lookahead 4 and AXI first-beat latency 30 | at most 528 core clocks | 513, and 1,535 (mean 1,017.4) with four new tiles a block, open | 513, and as A0 with four new tiles a block (same RTL) | 513 (two bursts); with two new tiles in every block and tiles of the largest size, up to 555 at latency 30 and within 528 up to latency 24; and 1,536 (mean 1,017.4) with four new tiles a block, open | sign-off `bench`; four new tiles a block at lookahead 4 and latency 16: `make bench-four-new-tiles` (runs, Four new tiles a block); two new tiles a block against the latency: `make bench-two-new-tiles` (runs, Two new tiles a block) |
 | Setup slack, both modes, all corners | not negative | +0.264 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | sign-off `slack` |
 | Hold slack, both modes, all corners | not negative | +0.072 ns (ff_n40C_1v95) | +0.054 ns (ff_n40C_1v95) | +0.054 ns (ff_n40C_1v95) | sign-off `slack` |
 | Core clock insertion delay (late derate) | at most 3.5 ns | 3.223 ns at ss_100C_1v60, 1.838 at tt, 1.231 at ff | 3.015, 1.714, 1.150 ns | 3.015, 1.713, 1.150 ns | `make clock-report`, `b0-clock-report` |
@@ -244,8 +244,6 @@ Open:
 - Neither the Murphi model of the prefetch pipeline, which builds a block
   outside a queue, nor the slot unit bench, which never fills the eight-entry
   block queue, could show the lookahead 8 fault; neither was changed.
-- The interface's row "A full list ring" says that records are kept for open
-  blocks; they are freed when their block leaves the block queue.
 - The B0 ECO patch must find every line at its own place (`eco/source.mk`
   refuses an offset), so a bench or document edit above a hunk needs the
   hunk written again.
@@ -298,6 +296,7 @@ reruns nothing.
 | `signoff run signoff/remap.toml --record` | the whole sign-off on a built tree, writing its figures to `runs/signoff.csv`, which the `record` check compares later runs with; sign-off refuses `--record` with `--release`, so the file is written and committed before a release run |
 | `make bench`, `make mutants` | the testbench, and the testbench with mutants, under sign-off |
 | `make bench-four-new-tiles` | outside CI: the bench on the case `four_new_tiles` (lookahead 4, AXI first-beat latency 16), which fails while a block takes over 528 core clocks; it fails today, the open item of `signoff/pending` |
+| `make bench-two-new-tiles` | outside CI: the bench on the case `two_new_tiles` at AXI first-beat latencies of 10 to 100, on the released RTL and on the B0 ECO's patched copy, printing each lookahead's worst block and the largest latency at which every block is within 528 core clocks |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make place`, `make cts`, `make route`, `make finish` | the flow up to placement, the clock trees, routing, and fill with GDS, under `build/flow` |
 | `make reroute-test`, `make reroute-test-fault` | on the built routed database, outside CI: 20 nets rerouted in a session of its own must leave no marker; on a copy written again after an extraction the test must fail (DRT-1010) |

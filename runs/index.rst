@@ -432,3 +432,33 @@ SRAM macros' typical-only timing view and are estimates.
      - 
      - 
      - Release 1.2
+   * - ``r18``
+     - ``180c3eb``
+     - release run (``--release`` alone), clean clone: A0's routing stage as r17's (``a0-18``); stopped in B0's routing stage once d24 had shown its end; no check or sign-off ran
+     - +0.152 (A0, routing stage's extraction)
+     - 
+     - +0.087 (A0)
+     - 
+     - 0 markers (A0)
+     - 
+     - Release 1.2
+   * - ``d24``
+     - ``180c3eb``
+     - B0's routing stage to its end from d21's global route: d23's lines to the second round; the second transition round's repeater on the AXI reader's clock-gate enable net left setup at -0.136 ns; 0 markers, 0 pins over the transition limit
+     - -0.136 (B0, routing stage's extraction)
+     - 
+     - +0.058
+     - 
+     - 0 markers
+     - 
+     - Release 1.2
+   * - ``d25``
+     - ``487f83f``
+     - B0's routing stage from r17's global route with the port round, then fill and GDS (``b0-14``: ``b0-13`` with a ``buf_4`` at ``out_data[1]``); B0's hand-off views; ``signoff run signoff/remap_b0.toml`` outside a release run: ``SIGNOFF PASS remap_b0`` (31 passed); the ECO on it (``eco-5``, no cell moved, added or removed): ``SIGNOFF PASS remap_b0_eco`` (31 passed)
+     - +0.256 (B0), sign-off, ``func``, ss
+     - 
+     - +0.064 (B0), ff
+     - 
+     - sign-off: 0
+     - 68,919 placed, 734,747
+     - Release 1.2

@@ -9,7 +9,10 @@ show how far each outline has come since. The second, ``r17``, laid out all
 three and passed every project step, but sign-off does not take ``--record``
 under ``--release``, so no sign-off ran in it; its figures were recorded in
 runs of their own (``rec17``), where A0 passed and B0 failed on one output
-port without a buffer, mended after it.
+port without a buffer. Buffered at placement, that port led B0's routing
+stage to a setup miss (``d21`` to ``d24``), and the third release run,
+``r18``, was stopped in it. With the buffer added in the routing stage
+instead, B0 and the ECO passed sign-off outside a release run (``d25``).
 
 Run ``r16``
 -----------
@@ -411,18 +414,128 @@ transition limit for the transition rounds to repair, and it was not
 finished; why the first round's routed changes came out at -0.201 ns and
 130 pins, against 0 pins on their estimate, was not found.
 
+Run ``r18``
+-----------
+
+A clean clone of ``180c3eb`` under an empty home folder, with only
+``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and ``FLOW_HOME`` set:
+
+.. code-block:: text
+
+   make signoff FLOW_CORES=7 SIGNOFF_FLAGS=--release
+
+It started at 12:58. A0's routing stage ended at 15:06 with r17's lines,
+from the first extraction (setup +0.042 ns, 53 pins over the transition
+limit) to the antenna rounds (setup +0.152 ns, hold +0.087 ns, no pin over
+the limit), so A0 built as ``a0-18`` again. B0's placed and clock tree
+databases were the same files as d21's (equal checksums), and its routing
+stage started with d21's lines. The run was stopped at 15:07, in B0's routing
+stage, once run ``d24`` below had shown where that stage ends; no check or
+sign-off had run.
+
+Run ``d24``
+-----------
+
+B0's routing stage to its end, in a copy of d23's build folder, from d21's
+global route with the flow of ``180c3eb`` (d23's, with comments changed),
+beside r18, 7 threads. It repeated d23's lines to the end of the second
+round (setup +0.060 ns, 34 pins over the transition limit). The antenna
+rounds left the 34 pins over the limit, and the transition rounds found one
+signal net among them, ``slew_repeater_output33811``: the output of the
+first round's halfway repeater (a ``buf_16``) on the enable net of the AXI
+reader's cloned clock gates, with 53 loads. The transition rounds then went:
+
+.. code-block:: text
+
+   eco after the antenna rounds (1): worst hold 0.058 ns, worst setup 0.058 ns, 34 slew violations
+   transitions: round 1 on 1 nets and setup 0.058 ns: slew_repeater_output33811
+   eco transitions round 1: worst hold 0.058 ns, worst setup 0.115 ns, 31 slew violations
+   transitions: round 2 on 1 nets and setup 0.115 ns: slew_repeater_output33811
+   eco: 1 repeaters on nets that the strongest driver leaves over the limit
+   eco transitions repaired: worst hold 0.058 ns, worst setup -0.077 ns, 0 slew violations
+   eco transitions round 2: worst hold 0.058 ns, worst setup -0.136 ns, 0 slew violations
+   transitions: 0 markers after the last detailed route
+
+The second round's setup repair runs before its repeaters, and no later
+step repairs setup. The new repeater (``slew_repeater33816``, a ``buf_8``
+130 um west of the first, which took 31 of the net's loads) lies on the
+worst path. A timing run of the routed database (slow corner, the stage's
+maximum-rule extraction, the flow's constraints read after it) gave -0.146
+ns from ``m_axi_rvalid`` through the two repeaters (0.365 and 0.540 ns) and
+a chain of eight ``buf_2`` to ``buf_6`` placement buffers (3.1 ns) to the
+GATE pin of one of the cloned clock gates. B0 built this way would fail
+sign-off's setup slack, and the ECO with it; sign-off was not run on it.
+
+The port buffer at global placement had changed every later step of B0, and
+the post-route repair went wrong from its first round on (d21). ``487f83f``
+takes it out of B0's placement, which is then r17's again (``b0-13`` routed
+to +0.266 ns with no pin over the limit), and adds the buffer in the routing
+stage instead, after the last transition round: the port's nets alone are
+placed and routed, every other cell locked, and antennas repaired after it
+(doc/physical.rst, B0).
+
+Run ``d25``
+-----------
+
+A clone of ``487f83f`` with a copy of r17's build folder (without its
+sign-off, hand-off, ECO and four-state results), 7 threads: B0's routing
+stage from r17's global route, which is ``b0-13``'s, since B0's placement is
+r17's again; then fill, final report and GDS. The stage ran from 15:10 to
+16:18, alone beside a CI run. It repeated r17's lines to the end of the
+antenna rounds (setup +0.266 ns, hold +0.064 ns, no pin over the transition
+limit, no transition round), and the new port round then buffered
+``out_data[1]`` alone:
+
+.. code-block:: text
+
+   transitions: port buffers, 1 cells added, 4 nets routed again
+   eco port buffers: worst hold 0.064 ns, worst setup 0.266 ns, 0 slew violations
+   transitions: port buffers, 0 antenna rounds
+   transitions: 1 output ports buffered after the repairs: {out_data[1]}
+   transitions: 0 markers after the last detailed route
+
+The buffer (``port_buffer33887``) stands at (3395.72, 870.40) um, by the
+east edge. The legalization around the macro pin registers that every
+post-route round runs moved two antenna diodes, by 0.92 and 2.72 um, so four
+nets were routed again: the port's two and the diodes' two. No other cell
+differs from r17's routed B0 in place or size (the two routed databases
+compared cell by cell). The layout is ``b0-14``.
+``make handoff-views`` for B0 with the results named on the command line
+found the 239 pins as in ``handoff/remap_b0_pins.txt``, and ``signoff run
+signoff/remap_b0.toml``, outside a release run, in d25's clone:
+
+.. code-block:: text
+
+   SIGNOFF PASS remap_b0: 31 passed; not applicable: lock, levels, faults
+
+``electrical`` passed (no port without a buffer), and ``record`` passed
+against ``b0-13``'s figures: setup +0.256 ns and hold +0.064 ns as there,
+734,747 um2 of cells (734,740), 68,919 placed cells (68,918), 3.49432e6 um
+of wire (3.49431e6) and 159.29 mW.
+
+The ECO's stage on ``b0-14``'s database (``make b0-eco-finish`` with B0's
+and A0's final databases taken as they stood, 4 threads), its reference
+synthesis (``make eco-synth``) and its hand-off views with the results named
+on the command line gave ``eco: no repair needed, no cell added, removed or
+moved``, with 3.430 ns of setup through the changed nets and B0's 0.256 ns
+in the block, and the same single li1 marker of B0's own beside the change
+as in r17's ECO. The layout is ``eco-5``. ``signoff run
+signoff/remap_b0_eco.toml``, outside a release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS remap_b0_eco: 31 passed; not applicable: lock, levels, faults
+
+with its goals (0 cells moved, added or removed) and ``record`` against
+``eco-4`` passed, 159.45 mW and 3.49435e6 um of wire. The project's other B0
+and ECO steps (floorplan and chain check, pin comparison with A0, scan shift
+simulation, clock report) were not run on ``b0-14`` or ``eco-5``.
+
 What is left for release 1.2
 ----------------------------
 
-B0 laid out again with the port buffer of ``990e64b`` through routing and
-sign-off: its routing stage stopped in d21 and d22, and routed past that
-point in d23 without buffer removal, which is now the flow's; that stage
-has not run to its end. Then the release run, from a clean clone, with ``--release``
-alone, since ``runs/signoff.csv`` now holds the figures of ``rec17``. A0 is
-expected to build as ``a0-18``: its only changed input is the setup
-repair's buffer removal, which its repair in r17 did not use. B0 and the
-ECO will differ from ``b0-13`` and ``eco-4`` by the port buffer and what
-follows from it; ``record`` allows them 2% (0.24 ns on a slack), and
-exceptions and excepted endpoints, which must match, do not depend on the
-layout. If it fails on that, the figures are recorded again from the
-release run's build and the release run is repeated.
+The release run, from a clean clone of main with ``--release`` alone. A0's
+routing stage repeats r17's (r18), and B0's is expected to repeat d25's,
+since its inputs are those of d25; ``b0-14`` and ``eco-5`` passed
+``record`` against ``runs/signoff.csv`` in d25, and ``a0-18`` is the
+recorded A0. A release run took about three and a half hours (r17).

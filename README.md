@@ -181,9 +181,24 @@ SIGNOFF FAIL remap_b0 (not signed off): 29 passed; failed: electrical; not appli
 
 B0 failed one item: the register of `out_data[1]`, which ends a scan chain,
 drove that port with no buffer of its own, since B0's placement holds the
-nets around the stitching buffers while the placer buffers the ports. B0's
-placement now buffers such a port after global placement (`990e64b`), and
-with that B0's routing stage stopped in its post-route repair (Open, below).
+nets around the stitching buffers while the placer buffers the ports.
+Buffered at global placement (`990e64b`), the port changed every later step
+of B0, and its routing stage ended at setup -0.136 ns (run `d24`), so the
+third release run, `r18` (commit `180c3eb`), was stopped in B0's routing
+stage, after A0's had repeated r17's. Since `487f83f` B0's placement is
+r17's again, and B0's routing stage buffers such a port after its last
+transition round, placing and routing only the port's nets. Run `d25`
+built B0 that way from r17's global route (`b0-14`: `b0-13` with the buffer
+at `out_data[1]`) and signed it off outside a release run:
+
+```
+SIGNOFF PASS remap_b0: 31 passed; not applicable: lock, levels, faults
+SIGNOFF PASS remap_b0_eco: 31 passed; not applicable: lock, levels, faults
+```
+
+The second line is the ECO on `b0-14` (`eco-5`), with its goals met: no
+cell moved, added or removed.
+
 `runs/signoff.csv` holds the figures of `a0-18`, `b0-13` and the ECO's
 `eco-4` from rec17, which a release run compares with (the mended
 constraints had moved timed endpoints, exceptions and excepted endpoints
@@ -222,18 +237,10 @@ Open:
 - The block time of four new tiles a block at `DECODE_SAMPLES` 2: 1,535 core
   clocks at worst, over 528 (`signoff/pending`; targets, above).
 - Release 1.2 is not made: no release run of the current sources has signed
-  off (runs, Release 1.2). A0 from them (`a0-18`) passed sign-off outside a
-  release run (`rec17`). B0 (`b0-13`) failed on the unbuffered port
-  `out_data[1]`. With the placement step that mends it (`990e64b`), B0's
-  routing stage stopped (run `d21`): the post-route repair's routed changes
-  left setup at -0.201 ns and 130 pins over the transition limit, and in its
-  second round OpenROAD stopped with signal 11 in the detailed router's pin
-  access, after the setup repair had removed a buffer, writing no database;
-  d22 stopped the same way. Without buffer removal, which the post-route
-  repair now leaves out, d23 routed that round (setup +0.060 ns, 34 pins
-  over the limit) but was not run to its end, so whether `make signoff`
-  from the current sources completes B0 and the ECO is not known. The ECO's
-  sign-off on `b0-13` (`eco-4`) ran only in rec17 (runs, Release 1.2).
+  off (runs, Release 1.2). A0 from them (`a0-18`) passed sign-off in run
+  `rec17`, and B0 (`b0-14`) and the ECO on it (`eco-5`) in run `d25`, each
+  outside a release run; the project's other B0 and ECO steps were not run
+  on `b0-14`, and the release run of the current sources has not been run.
 - B0's post-route repair of r17 still left 4 pins over the transition limit
   after its second round; the antenna rounds' new wires took them under it,
   so no transition round was needed. Whether the repair alone would have

@@ -516,7 +516,7 @@ of wire (3.49431e6) and 159.29 mW.
 The ECO's stage on ``b0-14``'s database (``make b0-eco-finish`` with B0's
 and A0's final databases taken as they stood, 4 threads), its reference
 synthesis (``make eco-synth``) and its hand-off views with the results named
-on the command line gave ``eco: no repair needed, no cell added, removed or
+on the command line (239 pins as in ``handoff/remap_b0_pins.txt``) gave ``eco: no repair needed, no cell added, removed or
 moved``, with 3.430 ns of setup through the changed nets and B0's 0.256 ns
 in the block, and the same single li1 marker of B0's own beside the change
 as in r17's ECO. The layout is ``eco-5``. ``signoff run
@@ -527,9 +527,19 @@ signoff/remap_b0_eco.toml``, outside a release run:
    SIGNOFF PASS remap_b0_eco: 31 passed; not applicable: lock, levels, faults
 
 with its goals (0 cells moved, added or removed) and ``record`` against
-``eco-4`` passed, 159.45 mW and 3.49435e6 um of wire. The project's other B0
-and ECO steps (floorplan and chain check, pin comparison with A0, scan shift
-simulation, clock report) were not run on ``b0-14`` or ``eco-5``.
+``eco-4`` passed, 159.45 mW and 3.49435e6 um of wire.
+
+The project's other steps of both were then run by their scripts, with the
+settings that ``flow/b0.mk`` and ``eco/layout.mk`` give them, not through
+make: the floorplan and chain check of each final database passed (a first
+call that named B0's results as the flow's read B0's netlist for the
+utilization and failed on it, 49.13% against 48%; ``b0.mk`` names A0's), the
+pin comparison with A0 passed (``east pins in A0's order from south to
+north``), the scan shift simulation of each final netlist passed (``9255
+flops in 9 chains``), and the clock report of each gave a core clock
+insertion of 3.087, 1.764 and 1.193 ns and a skew of 0.533, 0.306 and
+0.202 ns at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with no failed
+line.
 
 What is left for release 1.2
 ----------------------------

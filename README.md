@@ -239,8 +239,11 @@ Open:
 - Release 1.2 is not made: no release run of the current sources has signed
   off (runs, Release 1.2). A0 from them (`a0-18`) passed sign-off in run
   `rec17`, and B0 (`b0-14`) and the ECO on it (`eco-5`) in run `d25`, each
-  outside a release run; the project's other B0 and ECO steps were not run
-  on `b0-14`, and the release run of the current sources has not been run.
+  outside a release run, where the floorplan and chain check, pin
+  comparison, scan shift simulation, clock report and hand-off views of
+  both also passed, run by their scripts rather than by make (the fault
+  runs were not run); the release run of the current sources has not been
+  run.
 - B0's post-route repair of r17 still left 4 pins over the transition limit
   after its second round; the antenna rounds' new wires took them under it,
   so no transition round was needed. Whether the repair alone would have

@@ -606,10 +606,11 @@ bound and run at lookahead 4 with an AXI first-beat latency of 30 clocks, where
 its worst block takes 513 clocks (testbench run ``workload``). At
 ``DECODE_SAMPLES`` 2, blocks that bring in two new tiles keep the bound from
 lookahead 3, and at the reset value of 2 the workload's worst block takes 649
-clocks (runs, Four new tiles a block). With tiles of the largest size, such
-blocks keep it up to an AXI first-beat latency of 54 clocks with four
-outstanding bursts, and up to 24 with the B0 ECO's two (testbench run
-``two_new_tiles``; runs, Two new tiles a block). Blocks that bring in four new tiles take
+clocks (runs, Four new tiles a block). In testbench run ``two_new_tiles``,
+whose blocks read tiles of the largest size, such blocks keep it up to an
+AXI first-beat latency of 54 clocks with four outstanding bursts, and up to
+24 with the B0 ECO's two; other tiles move these limits (runs, Two new tiles
+a block). Blocks that bring in four new tiles take
 1,535 clocks at worst and 1,017.4 on average at lookahead 4 and a latency of 16
 clocks (testbench run ``four_new_tiles``), a miss that is listed as open. The
 requirements estimate the block at about 36,000 standard cells, an estimate

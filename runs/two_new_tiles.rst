@@ -118,5 +118,9 @@ Not checked
 -----------
 
 Latencies are swept in steps of 2, so the odd latencies next to each limit
-(55 and 25) were not run. No gate-level run was made. ``DECODE_SAMPLES`` 4
+(55 and 25) were not run. Only two tile contents were run. The limits are
+those of this case, not bounds: the image tiles gave looser ones, and
+tiles of other sizes, other 4 KB crossings or other camera bases were not
+run, and may give tighter ones, with two bursts in particular, where each
+burst waits on the latency. No gate-level run was made. ``DECODE_SAMPLES`` 4
 and 8 were not run.

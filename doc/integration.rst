@@ -157,23 +157,23 @@ pin lacks a statement, states one twice or differs by more than 0.0001 um2
 abstract without the antenna statements of ``m_axi_rdata[0]``, which must
 fail.
 
-Written by these scripts (commit ``779c2cf``) from the routed databases of
-the release run ``r13`` (runs, Release 1.0; ``a0-13`` and ``b0-8``), the
-abstracts give these largest partial metal areas over the layers:
+Written by these scripts in the release run ``r19`` (runs, Release 1.2;
+``a0-18`` and ``b0-14``, commit ``99fa14a``), the abstracts give these
+largest partial metal areas over the layers:
 
 =======================================  =========================================  =========================================
 Pins                                     A0                                         B0
 =======================================  =========================================  =========================================
-outputs                                  178.41 um2 on met4 (``cmd_done``)          256.14 um2 on met4 (``scan_out[8]``)
-inputs with an antenna diode             32.57 um2 on met4 (``m_axi_rdata[29]``)    30.44 um2 on met3 (``m_axi_rdata[0]``, ``[7]``)
-inputs without                           28.90 um2 on met2 (``scan_en``)            24.44 um2 on met2 (``scan_in[7]``)
+outputs                                  96.01 um2 on met3 (``out_valid``)          258.30 um2 on met4 (``scan_out[8]``)
+inputs with an antenna diode             32.54 um2 on met4 (``m_axi_rdata[34]``)    49.07 um2 on met3 (``m_axi_rdata[0]``)
+inputs without                           14.31 um2 on met2 (``m_axi_rdata[59]``)    31.07 um2 on met2 (``m_axi_rdata[26]``)
 =======================================  =========================================  =========================================
 
-Their side wall areas are 952.02 and 1,366.54 um2 for the two outputs. Of
-the 118 inputs, 6 in A0 and 24 in B0 have an antenna diode on their net.
-Every output apart from ``m_axi_arlen[7:4]`` is driven by a buffer, whose
-diffusion (at least 0.891 um2 in A0 and 0.4455 um2 in B0) protects the
-chip's wire as well.
+Their side wall areas on the same layer are 513.46 and 1,378.53 um2 for
+the two outputs. Of the 118 inputs, 7 in A0 and 21 in B0 have an antenna
+diode on their net. Every output apart from ``m_axi_arlen[7:4]`` is driven
+by a buffer, whose diffusion (at least 0.891 um2 in both outlines) protects
+the chip's wire as well.
 
 Supply
 ------
@@ -191,9 +191,9 @@ in A0), and met5 is not obstructed between those pins and the die edge.
 The static IR drop is shared between the levels of the chip, because the drops
 add. The block's own share is 3% of the supply on each rail, measured from the
 strap ends with 4 mW in each SRAM macro. With every strap fed at both ends,
-the release run ``r13`` (runs, Release 1.0) gave 0.59% (10.6 mV) at
-159.7 mW for A0 (``a0-13``) and 0.52% (9.3 mV) at 158.2 mW for B0
-(``b0-8``). The drop of the chip's grid up to the strap ends comes on
+the release run ``r19`` (runs, Release 1.2) gave 0.59% (10.6 mV) at
+159.3 mW for A0 (``a0-18``) and 0.52% (9.4 mV) at 159.3 mW for B0
+(``b0-14``). The drop of the chip's grid up to the strap ends comes on
 top and is the chip's to budget. A strap fed at one end only is not covered by
 these figures.
 
@@ -213,41 +213,41 @@ block's west pins. The AXI budgets of 4.8 ns hold only if the core clock
 reaches the block's registers within 3.5 ns of its ``core_clk`` pin at
 ss_100C_1v60, with at most 0.7 ns between the earliest and the latest
 register, so that the chip's tree can match the switch's port registers to
-them. The clock reports of the release run ``r13`` (runs, Release 1.0;
-``a0-13`` and ``b0-8``, commit ``5e1344e``) read each outline's routed
+them. The clock reports of the release run ``r19`` (runs, Release 1.2;
+``a0-18`` and ``b0-14``, commit ``99fa14a``) read each outline's routed
 database with the hand-off SPEF of each corner and a ``buf_2`` driving the
-clock pin. They equal those of the earlier runs ``a0-12`` and ``b0-7`` to
-the picosecond.
+clock pin.
 
 ===============  ========================  ============  ==========  ========================  ============  ==========
 Corner           A0 latest (no derate)     A0 earliest   A0 skew     B0 latest (no derate)     B0 earliest   B0 skew
 ===============  ========================  ============  ==========  ========================  ============  ==========
-ss_100C_1v60     3.223 ns (3.069 ns)       2.658 ns      0.565 ns    3.015 ns (2.872 ns)       2.497 ns      0.518 ns
-tt_025C_1v80     1.838 ns (1.751 ns)       1.534 ns      0.304 ns    1.714 ns (1.632 ns)       1.415 ns      0.298 ns
-ff_n40C_1v95     1.231 ns (1.173 ns)       1.039 ns      0.192 ns    1.150 ns (1.095 ns)       0.965 ns      0.185 ns
+ss_100C_1v60     3.128 ns (2.979 ns)       2.608 ns      0.520 ns    3.087 ns (2.940 ns)       2.554 ns      0.533 ns
+tt_025C_1v80     1.788 ns (1.703 ns)       1.480 ns      0.309 ns    1.764 ns (1.680 ns)       1.457 ns      0.306 ns
+ff_n40C_1v95     1.204 ns (1.147 ns)       1.013 ns      0.192 ns    1.193 ns (1.136 ns)       0.990 ns      0.202 ns
 ===============  ========================  ============  ==========  ========================  ============  ==========
 
 Latest and earliest include the constraints' 5% late derate, and the latest
-is also given without it. In these runs the register clock pins saw at most
-0.123 ns (A0) and 0.125 ns (B0) at tt_025C_1v80, and the clock gates' inputs
-at most 0.249 and 0.254 ns. Sign-off's port skew check passes on both at
-ss_100C_1v60: the core clock's port registers within 0.196 ns (A0) and
-0.239 ns (B0), the video clock's within 0.141 ns (A0) and 0.149 ns (B0).
+is also given without it. In this run the register clock pins saw at most
+0.122 ns (A0) and 0.129 ns (B0) at tt_025C_1v80, and the clock gates' inputs
+at most 0.291 and 0.331 ns (0.429 and 0.498 ns at ss_100C_1v60, against the
+0.5 ns limit of every pin). Sign-off's port skew check passes on both at
+ss_100C_1v60: the core clock's port registers within 0.171 ns (A0) and
+0.211 ns (B0), the video clock's within 0.131 ns (A0) and 0.163 ns (B0).
 
 The timing models carry the block's own insertion delays as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. In them
 the clock pin is driven ideally, no derate applies and the parasitics are those
 of the hand-off views, so their figures are lower than the clock report's.
-From the hand-off views of the release run ``r13`` (runs, Release 1.0;
-``a0-13`` and ``b0-8``, commit ``5e1344e``), the core clock's rising edge
+From the hand-off views of the release run ``r19`` (runs, Release 1.2;
+``a0-18`` and ``b0-14``, commit ``99fa14a``), the core clock's rising edge
 reaches the registers between these times:
 
 ===============  ======================  ======================
 Corner           A0                      B0
 ===============  ======================  ======================
-ss_100C_1v60     2.425 to 2.963 ns       2.265 to 2.758 ns
-tt_025C_1v80     1.403 to 1.692 ns       1.286 to 1.570 ns
-ff_n40C_1v95     0.951 to 1.134 ns       0.878 to 1.054 ns
+ss_100C_1v60     2.378 to 2.873 ns       2.318 to 2.826 ns
+tt_025C_1v80     1.351 to 1.645 ns       1.326 to 1.617 ns
+ff_n40C_1v95     0.926 to 1.109 ns       0.902 to 1.095 ns
 ===============  ======================  ======================
 
 Resets
@@ -300,7 +300,7 @@ so recovery and removal at the registers are not timed from them there.
 Nine chains run from ``scan_in[k]`` to ``scan_out[k]``.
 
 =====  ==============  ===========================================
-Chain  Clock           Length in runs ``a0-13`` and ``b0-8``
+Chain  Clock           Length in runs ``a0-18`` and ``b0-14``
 =====  ==============  ===========================================
 0-7    ``core_clk``    1,144 or 1,145 flops
 8      ``video_clk``   101 flops

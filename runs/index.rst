@@ -462,3 +462,13 @@ SRAM macros' typical-only timing view and are estimates.
      - sign-off: 0
      - 68,919 placed, 734,747
      - Release 1.2
+   * - ``r19``
+     - ``99fa14a``
+     - release 1.2: release run (``--release`` alone), clean clone, 149 minutes; A0 ``a0-18``, B0 ``b0-14`` and the ECO ``eco-5`` again (final DEF and netlist byte for byte r17's A0 and d25's B0 and ECO); every project step passed; ``SIGNOFF PASS`` for ``remap`` (30 passed), ``remap_b0`` (31) and ``remap_b0_eco`` (31); ``remap: 10 passed, 0 failed``, ``remap_b0: 8 passed, 0 failed``, ``remap_b0_eco: 8 passed, 0 failed``
+     - +0.125 (A0), +0.256 (B0, ECO), sign-off, ``func``, ss
+     - 
+     - +0.087 (A0), +0.064 (B0, ECO), ff
+     - 
+     - sign-off: 0
+     - A0 67,770 placed, 739,601; B0 68,919 placed, 734,747
+     - Release 1.2

@@ -2,10 +2,10 @@ Mended sources
 ==============
 
 After release 1.1 two faults were found in the released design, one in the
-RTL and one in the constraints. A0, B0 and the B0 ECO all carry both. Each
-outline is to be laid out again from the mended sources, and the B0 ECO run
-again on the new B0 database, in the next release run. None of these runs
-has been signed off yet.
+RTL and one in the constraints. A0, B0 and the B0 ECO of releases 1.0 and
+1.1 carry both. Each outline was laid out again from the mended sources, and
+the B0 ECO run again on the new B0 database; release 1.2's run ``r19``
+signed off all three (runs, Release 1.2). The runs below came before it.
 
 Lookahead 8 and the block queue
 -------------------------------

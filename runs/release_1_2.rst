@@ -1,17 +1,18 @@
 Release 1.2
 ===========
 
-Release 1.2 is to lay out A0 and B0 again from the mended sources (runs,
-Mended sources) and to run the B0 ECO again on the new B0, signed off in one
-release run. It has not been made. Its first release run, ``r16``, stopped
-in B0's routing stage; the flow was mended twice after it, and the runs below
-show how far each outline has come since. The second, ``r17``, laid out all
-three and passed every project step, but sign-off does not take ``--record``
-under ``--release``, so no sign-off ran in it; its figures were recorded in
-runs of their own (``rec17``), where A0 passed and B0 failed on one output
-port without a buffer. Buffered at placement, that port led B0's routing
-stage to a setup miss (``d21`` to ``d24``), and the third release run,
-``r18``, was stopped in it. With the buffer added in the routing stage
+Release 1.2 lays out A0 and B0 again from the mended sources (runs,
+Mended sources) and runs the B0 ECO again on the new B0. Its release run,
+``r19`` (commit ``99fa14a``, tagged ``v1.2``), signed off all three; it is
+recorded at the end of this page. The runs before it show how the routing
+stage came to that point. The first release run, ``r16``, stopped in B0's
+routing stage; the flow was mended twice after it. The second, ``r17``, laid
+out all three and passed every project step, but sign-off does not take
+``--record`` under ``--release``, so no sign-off ran in it; its figures were
+recorded in runs of their own (``rec17``), where A0 passed and B0 failed on
+one output port without a buffer. Buffered at placement, that port led B0's
+routing stage to a setup miss (``d21`` to ``d24``), and the third release
+run, ``r18``, was stopped in it. With the buffer added in the routing stage
 instead, B0 and the ECO passed sign-off outside a release run (``d25``).
 
 Run ``r16``
@@ -541,11 +542,134 @@ insertion of 3.087, 1.764 and 1.193 ns and a skew of 0.533, 0.306 and
 0.202 ns at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with no failed
 line.
 
-What is left for release 1.2
-----------------------------
+Run ``r19``
+-----------
 
-The release run, from a clean clone of main with ``--release`` alone. A0's
-routing stage repeats r17's (r18), and B0's is expected to repeat d25's,
-since its inputs are those of d25; ``b0-14`` and ``eco-5`` passed
-``record`` against ``runs/signoff.csv`` in d25, and ``a0-18`` is the
-recorded A0. A release run took about three and a half hours (r17).
+The release run. A clean clone of ``99fa14a`` under an empty home folder,
+with only ``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and ``FLOW_HOME`` set:
+
+.. code-block:: text
+
+   make signoff FLOW_CORES=7 SIGNOFF_FLAGS=--release
+
+It started at 17:57 and ended at 20:26 (149 minutes), with no other run of
+the project beside it. A0 was placed at 18:02 and had its global route at
+18:11, B0 at 18:08 and 18:15. A0's routing stage ended at 19:07 with r17's
+lines (setup +0.152 ns, hold +0.087 ns and no pin over the transition limit
+after the antenna rounds, no transition round, 0 markers), and B0's at 19:22
+with d25's:
+
+.. code-block:: text
+
+   eco after the antenna rounds (1): worst hold 0.064 ns, worst setup 0.266 ns, 0 slew violations
+   transitions: 0 rounds after the antenna rounds
+   transitions: port buffers, 1 cells added, 4 nets routed again
+   eco port buffers: worst hold 0.064 ns, worst setup 0.266 ns, 0 slew violations
+   transitions: port buffers, 0 antenna rounds
+   transitions: 1 output ports buffered after the repairs: {out_data[1]}
+
+The ECO's stage on B0's database gave ``eco: no repair needed, no cell
+added, removed or moved``, with 3.430 ns of setup through the changed nets.
+The final DEF and netlist of each outline are byte for byte those of an
+earlier run of the same sources: A0's those of r17's A0 (``a0-18``), B0's
+and the ECO's those of d25 (``b0-14`` and ``eco-5``); the GDS files differ
+only as files. The layouts are therefore ``a0-18``, ``b0-14`` and ``eco-5``.
+
+Every project step passed: for A0 ``check-final``, ``scan-shift-final``,
+``four-state``, ``clock-report``, ``clock-report-fault``, ``handoff`` and
+the hand-off fault runs of pins, SDC and antenna figures; for B0
+``b0-check-final``, ``b0-check-outline-fault``, ``b0-compare-pins`` and its
+fault run, ``b0-scan-shift-final``, ``b0-clock-report`` and
+``handoff-b0``; for the ECO ``eco-src``, ``eco-synth``,
+``b0-eco-check-final``, ``b0-eco-compare-pins``,
+``b0-eco-scan-shift-final``, ``b0-eco-clock-report`` and
+``handoff-b0-eco``. Each scan shift simulation gave ``9255 flops in 9
+chains``. The three sign-off runs, two at a time, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS remap: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS remap_b0: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS remap_b0_eco: 31 passed; not applicable: lock, levels, faults
+   remap: 10 passed, 0 failed
+   remap_b0: 8 passed, 0 failed
+   remap_b0_eco: 8 passed, 0 failed
+
+``lock`` is not applicable in a clone outside the main checkout. ``record``
+passed in all three against ``runs/signoff.csv`` (``a0-18``, ``b0-13`` and
+``eco-4``), which is unchanged. Sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 (``a0-18``)
+     - B0 (``b0-14``)
+     - B0 ECO (``eco-5``)
+   * - Setup slack (``func``, ss_100C_1v60)
+     - +0.125 ns
+     - +0.256 ns
+     - +0.256 ns
+   * - Hold slack (ff_n40C_1v95)
+     - +0.087 ns
+     - +0.064 ns
+     - +0.064 ns
+   * - Worst transition (ss_100C_1v60)
+     - 0.306 ns
+     - 0.320 ns
+     - 0.320 ns
+   * - Register clock pin slew (tt_025C_1v80)
+     - 122 ps
+     - 131 ps
+     - 131 ps
+   * - Port skew, core and video clock (``func``, ss_100C_1v60)
+     - 0.171 and 0.131 ns
+     - 0.211 and 0.163 ns
+     - 0.211 and 0.163 ns
+   * - IR drop, worst rail
+     - 0.59% (10.6 mV)
+     - 0.52% (9.4 mV)
+     - 0.52% (9.4 mV)
+   * - Power (workload, tt_025C_1v80)
+     - 159.3 mW
+     - 159.3 mW
+     - 159.4 mW
+   * - Cells after synthesis; placed
+     - 49,101; 67,770
+     - 49,101; 68,919
+     - 49,290 (reference netlist); 68,919
+   * - Cell area; wire length
+     - 739,601 um2; 3.363 m
+     - 734,747 um2; 3.494 m
+     - 734,747 um2; 3.494 m
+   * - Block time of the workload
+     - 513
+     - 513
+     - 513
+   * - Lines and branches covered; mutants caught
+     - 99.0% and 98.4%; 90% and 100% in control
+     - the same
+     - the same (patched RTL)
+
+Mutants 6, 18 and 28 survive in all three. The ECO's goals passed (0 cells
+moved, added or removed; 4 nets rerouted), and ``equiv`` proved 112 of 112
+outputs and 9,283 of 9,283 registers against the patched RTL's reference
+netlist. The clock reports on the hand-off SPEF of each corner gave:
+
+.. code-block:: text
+
+   A0  insertion 3.128 / 1.788 / 1.204 ns, skew 0.520 / 0.309 / 0.192 ns
+   B0  insertion 3.087 / 1.764 / 1.193 ns, skew 0.533 / 0.306 / 0.202 ns
+       (ss_100C_1v60 / tt_025C_1v80 / ff_n40C_1v95; the ECO's equal B0's)
+
+The floorplan checks gave 42.91% (A0) and 47.99% (B0) utilization and 206
+address and select registers within 8.6 um of their macro pins, with no
+delay cell, in each outline. The clock gates' clock inputs saw at most
+0.429 ns (A0) and 0.498 ns (B0) at ss_100C_1v60, inside the 0.5 ns limit
+of every pin.
+
+The block time of four new tiles a block was run again at ``99fa14a``
+(``make bench-four-new-tiles``, and the same script on the B0 ECO's patched
+copy): 1,535 and 1,536 core clocks at worst and 1,017.4 on average, as
+before the mend (runs, Four new tiles a block); it stays open in
+``signoff/pending``.

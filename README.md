@@ -14,20 +14,19 @@ B0's routed database in metal.
 ![Routed remap, A0 outline, signal wires only](doc/layout_routed.png)
 
 The picture (`make picture`) shows the signal wires of the routed A0
-database of run `r17` (`a0-18`, commit `e2b070f`; runs, Release 1.2), which
-passed sign-off in run `rec17` but is not yet a release: banks in two rows
-around the central channel, the list buffer in the west of the channel, and
-the output FIFO beside the east pins. Nets between the channel and the bank
-rows pass through the gaps between the banks and between the two list buffer
-macros.
+database of release 1.2's run `r19` (`a0-18`, commit `99fa14a`; runs,
+Release 1.2): banks in two rows around the central channel, the list buffer
+in the west of the channel, and the output FIFO beside the east pins. Nets
+between the channel and the bank rows pass through the gaps between the
+banks and between the two list buffer macros.
 
-## Release 1.1
+## Release 1.2
 
-**Release 1.1 is commit `9ba06f1`, tagged `v1.1`. A0, B0 and the B0 ECO are
+**Release 1.2 is commit `99fa14a`, tagged `v1.2`. A0, B0 and the B0 ECO are
 signed off in one run.** One `make signoff FLOW_CORES=7
 SIGNOFF_FLAGS=--release` from a clean clone of that commit with an empty
-home folder (run `r15`; runs, Release 1.1) built A0 (`a0-15`), B0 (`b0-10`)
-and the ECO (`eco-3`) from the sources in 226 minutes:
+home folder (run `r19`; runs, Release 1.2) built A0 (`a0-18`), B0
+(`b0-14`) and the ECO on B0 (`eco-5`) from the sources in 149 minutes:
 
 ```
 SIGNOFF PASS remap: 30 passed; not applicable: lock, frozen, levels, faults
@@ -38,21 +37,86 @@ remap_b0: 8 passed, 0 failed
 remap_b0_eco: 8 passed, 0 failed
 ```
 
-In r15's reports the figures of the targets table below that were read
-(block time of the workload, slack, power, IR drop, cell counts, die, the
-ECO's goals, clock insertion, skew and register clock pin slew, utilization,
-scan shift) are those that the table gives: A0 and B0 as in release 1.0's
-run `r13`, and the ECO as in run `eco-1`. The four-new-tile block time
-comes from its own bench run.
+`lock` is not applicable in a clone outside the main checkout; there,
+`signoff lock` finds the project's copy of the limits equal to the lock.
+
+Release 1.2 lays out both outlines again, and runs the B0 ECO again on the
+new B0, to repair two faults of releases 1.0 and 1.1 (runs, Mended
+sources). The prefetcher's block queue writes the entry of the record under
+parse only in the clock that starts the record: at lookahead 8, with eight
+blocks queued behind one loading tile, a waiting parser overwrote the head
+entry and the plane ended in `cmd_error` (bench case `residency`, third
+plane, which fails on the RTL of release 1.1). The shift constraints hold
+both reset pins at 1, as the specification's Test mode states, and the reset
+pins' exceptions stand in the `func` constraints and the flow's only. The B0
+ECO patch applies to the mended sources unchanged. B0 keeps its delivered
+width of 7,371 core sites rather than deriving it again from the netlist.
+
+The figures below come from run `r19` and commit `99fa14a`: sign-off's
+report of each outline, the clock reports and the floorplan checks of the
+same build. The block time of four new tiles a block comes from its own
+bench run at the same commit, and that of two new tiles a block against the
+latency from its sweep on the same RTL (runs, Two new tiles a block).
+
+| Target (specification) | Limit | A0: `a0-18` (`r19`, `99fa14a`) | B0: `b0-14` (`r19`, `99fa14a`) | B0 ECO: `eco-5` (`r19`, on `b0-14`) | Source |
+|---|---|---|---|---|---|
+| Block time, sustained workload at `DECODE_SAMPLES` 2, with at most two new tiles a block, lookahead 4 and AXI first-beat latency 30 | at most 528 core clocks | 513, and 1,535 (mean 1,017.4) with four new tiles a block, open | 513, and as A0 with four new tiles a block (same RTL) | 513 (two bursts); with two new tiles in every block and tiles of the largest size, up to 555 at latency 30 and within 528 up to latency 24; and 1,536 (mean 1,017.4) with four new tiles a block, open | sign-off `bench`; four new tiles a block at lookahead 4 and latency 16: `make bench-four-new-tiles` (runs, Four new tiles a block); two new tiles a block against the latency: `make bench-two-new-tiles` (runs, Two new tiles a block) |
+| Setup slack, both modes, all corners | not negative | +0.125 ns (`func`, ss_100C_1v60) | +0.256 ns (`func`, ss_100C_1v60) | +0.256 ns (`func`, ss_100C_1v60) | sign-off `slack` |
+| Hold slack, both modes, all corners | not negative | +0.087 ns (ff_n40C_1v95) | +0.064 ns (ff_n40C_1v95) | +0.064 ns (ff_n40C_1v95) | sign-off `slack` |
+| Core clock insertion delay (late derate) | at most 3.5 ns | 3.128 ns at ss_100C_1v60, 1.788 at tt, 1.204 at ff | 3.087, 1.764, 1.193 ns | 3.087, 1.764, 1.193 ns | `make clock-report`, `b0-clock-report`, `b0-eco-clock-report` |
+| Core clock skew | at most 0.7 ns | 0.520 ns at ss_100C_1v60, 0.309 at tt, 0.192 at ff | 0.533, 0.306, 0.202 ns | 0.533, 0.306, 0.202 ns | `make clock-report`, `b0-clock-report`, `b0-eco-clock-report` |
+| Register clock pin slew at tt_025C_1v80 | at most 150 ps | 122 ps | 131 ps (clock report 0.129 ns) | 131 ps | sign-off `clocks`; clock report |
+| Port skew of each clock in `func` | at most 0.5 ns | core clock 0.171 ns, video clock 0.131 ns at ss_100C_1v60 | core clock 0.211 ns, video clock 0.163 ns at ss_100C_1v60 | core clock 0.211 ns, video clock 0.163 ns at ss_100C_1v60 | sign-off `clocks` |
+| Transitions | at most 0.5 ns | no pin over; worst 0.306 ns at ss_100C_1v60 | no pin over; worst 0.320 ns at ss_100C_1v60 | no pin over; worst 0.320 ns at ss_100C_1v60 | sign-off `electrical` |
+| Static IR drop per rail | 3% | 0.59% (10.6 mV) | 0.52% (9.4 mV) | 0.52% (9.4 mV) | sign-off `ir` |
+| Power (workload, tt_025C_1v80) | none | 159.3 mW | 159.3 mW | 159.4 mW | sign-off `power` |
+| Die | A0 at most 7,310,000 um2; B0 at most 3,410.90 um wide | 7,309,930 um2 (3,812.02 x 1,917.60 um) | 6,540,742 um2 (3,410.90 x 1,917.60 um) | B0's | sign-off `goals` |
+| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,101 cells after synthesis; 67,770 placed | the same netlist; 68,919 placed | 49,290 in the reference netlist; B0's 68,919 placed, none added or removed | sign-off `size` |
+| Utilization | A0 43% at floorplan; B0 48%, whole sites | 42.91% | 47.99%, core 3,390.66 um wide (7,371 sites) | B0's | floorplan checks |
+| Pins | B0 keeps A0's west, north and south pins, and the east pins' order | 239 pins, as `handoff/remap_pins.txt` | as A0's, and as `handoff/remap_b0_pins.txt` | as B0's (`b0-eco-compare-pins`, `make handoff-b0-eco`) | `b0-compare-pins`, `make handoff`, `make handoff-b0` |
+| Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes | the same chains; shift simulation passes | the same chains; shift simulation passes | `scan-shift-final`, `b0-scan-shift-final`, `b0-eco-scan-shift-final` |
+| Address and select registers at their macro pins | register and driver within 10 um | 8.6 um, no delay cell | 8.6 um, no delay cell | 8.6 um, no delay cell | `scripts/check_floorplan.tcl` on the final database |
+| Coverage | 90% of lines and branches | 99.0% and 98.4% | 99.0% and 98.4% | 99.0% and 98.4% (patched RTL) | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 90% and 100% | sign-off `mutants` |
+| Routing, antennas, LVS, DRC | clean | pass; 0 router and 0 DRC markers | pass; 0 router and 0 DRC markers | pass; 0 router and 0 DRC markers | sign-off `routing`, `antenna`, `lvs`, `drc` |
+| ECO changes (the ECO's own goals, from its plan) | no cell moved, added or removed; at most 4 nets rerouted | | | 0 moved, 0 added, 0 removed; 4 nets rerouted; all seven frozen items unchanged | sign-off `frozen`, `goals` |
+| ECO equivalence | the final netlist proved against the patched RTL's reference netlist and against the patched RTL | | | `equiv`: 112 of 112 outputs and 9,283 of 9,283 registers proved; `rtl`: 112 outputs and 9,378 of 9,390 registers proved, the rest with no difference in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
+
+Timing and the clock figures rest on the SRAM macros' typical-only timing
+view (with 10% derates) and are estimates. The clock report judges the
+insertion delay with the constraints' late derate, the conservative reading.
+Mutants 6, 18 and 28 survive sign-off's mutation check in these runs: 6 and
+18 are argued to have no effect at the ports in doc/testbench.rst, and 28,
+which no run of the top-level bench reaches, is killed by the unit bench of
+the position walk (`make unit-interp-fault`), which sign-off's check does not
+run.
+
+## Release 1.1
+
+**Release 1.1 is commit `9ba06f1`, tagged `v1.1`.** One `make signoff
+FLOW_CORES=7 SIGNOFF_FLAGS=--release` from a clean clone of that commit with
+an empty home folder (run `r15`; runs, Release 1.1) built A0 (`a0-15`), B0
+(`b0-10`) and the ECO (`eco-3`) in 226 minutes and signed off all three:
+
+```
+SIGNOFF PASS remap: 30 passed; not applicable: lock, frozen, levels, faults
+SIGNOFF PASS remap_b0: 31 passed; not applicable: lock, levels, faults
+SIGNOFF PASS remap_b0_eco: 31 passed; not applicable: lock, levels, faults
+remap: 10 passed, 0 failed
+remap_b0: 8 passed, 0 failed
+remap_b0_eco: 8 passed, 0 failed
+```
+
+Its layouts carry the two faults that release 1.2 repairs. Its targets
+table is in the README at its tag; it builds from there (`git checkout
+v1.1`, then `make signoff`).
 
 ## Release 1.0
 
-**Release 1.0 is commit `5e1344e`, tagged `v1.0`. Both outlines are signed
-off in one run.** One `make signoff FLOW_CORES=7 SIGNOFF_FLAGS=--release`
-from a clean clone of that commit with an empty home folder (run `r13`;
-runs, Release 1.0) built A0 (`a0-13`) and B0 (`b0-8`) from the sources. Its
-two sign-off verdicts, and the result line of each outline that ends the
-make:
+**Release 1.0 is commit `5e1344e`, tagged `v1.0`.** One `make signoff
+FLOW_CORES=7 SIGNOFF_FLAGS=--release` from a clean clone of that commit with
+an empty home folder (run `r13`; runs, Release 1.0) built A0 (`a0-13`) and
+B0 (`b0-8`) and signed off both:
 
 ```
 SIGNOFF PASS remap_b0: 30 passed; not applicable: lock, rebuilt, levels, faults
@@ -61,55 +125,17 @@ remap: 9 passed, 0 failed
 remap_b0: 8 passed, 0 failed
 ```
 
-`lock` is not applicable in a clone outside the main checkout; there,
-`signoff lock` finds the project's copy of the limits equal to the lock.
-
-The A0 and B0 figures below come from that run and commit: sign-off's report
-of each outline, the clock reports and the floorplan checks of the same
-build. The B0 ECO column comes from run `eco-1`: the ECO stage of commit
-`de9771b` on `b0-8`'s routed database, with the ECO's project steps and its
-sign-off (B0 ECO, below). Release 1.1's run `r15` gave the same figures in
-all three columns.
-
-| Target (specification) | Limit | A0: `a0-13` (`r13`, `5e1344e`) | B0: `b0-8` (`r13`, `5e1344e`) | B0 ECO: `eco-1` (`de9771b`, on `b0-8`) | Source |
-|---|---|---|---|---|---|
-| Block time, sustained workload at `DECODE_SAMPLES` 2, with at most two new tiles a block, lookahead 4 and AXI first-beat latency 30 | at most 528 core clocks | 513, and 1,535 (mean 1,017.4) with four new tiles a block, open | 513, and as A0 with four new tiles a block (same RTL) | 513 (two bursts); with two new tiles in every block and tiles of the largest size, up to 555 at latency 30 and within 528 up to latency 24; and 1,536 (mean 1,017.4) with four new tiles a block, open | sign-off `bench`; four new tiles a block at lookahead 4 and latency 16: `make bench-four-new-tiles` (runs, Four new tiles a block); two new tiles a block against the latency: `make bench-two-new-tiles` (runs, Two new tiles a block) |
-| Setup slack, both modes, all corners | not negative | +0.264 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | +0.093 ns (`func`, ss_100C_1v60) | sign-off `slack` |
-| Hold slack, both modes, all corners | not negative | +0.072 ns (ff_n40C_1v95) | +0.054 ns (ff_n40C_1v95) | +0.054 ns (ff_n40C_1v95) | sign-off `slack` |
-| Core clock insertion delay (late derate) | at most 3.5 ns | 3.223 ns at ss_100C_1v60, 1.838 at tt, 1.231 at ff | 3.015, 1.714, 1.150 ns | 3.015, 1.713, 1.150 ns | `make clock-report`, `b0-clock-report` |
-| Core clock skew | at most 0.7 ns | 0.565 ns at ss_100C_1v60, 0.304 at tt, 0.192 at ff | 0.518, 0.298, 0.185 ns | 0.518, 0.298, 0.184 ns | `make clock-report`, `b0-clock-report` |
-| Register clock pin slew at tt_025C_1v80 | at most 150 ps | 123 ps | 125 ps | 125 ps | clock report; sign-off `clocks` |
-| Port skew of each clock in `func` | at most 0.5 ns | core clock 0.196 ns, video clock 0.141 ns at ss_100C_1v60 | core clock 0.239 ns, video clock 0.149 ns at ss_100C_1v60 | core clock 0.239 ns, video clock 0.149 ns at ss_100C_1v60 | sign-off `clocks` |
-| Transitions | at most 0.5 ns | no pin over; worst 0.319 ns at ss_100C_1v60 | no pin over; worst 0.335 ns at ss_100C_1v60 | no pin over; worst 0.335 ns at ss_100C_1v60 | sign-off `electrical` |
-| Static IR drop per rail | 3% | 0.59% (10.6 mV) | 0.52% (9.3 mV) | 0.52% (9.4 mV) | sign-off `ir` |
-| Power (workload, tt_025C_1v80) | none | 159.7 mW | 158.2 mW | 158.4 mW | sign-off `power` |
-| Die | A0 at most 7,310,000 um2; B0 at most 3,410.90 um wide | 7,309,930 um2 (3,812.02 x 1,917.60 um) | 6,540,742 um2 (3,410.90 x 1,917.60 um) | B0's | sign-off `goals` |
-| Planned size | about 36,000 cells in the requirements' estimate, corrected to about 49,500 (specification, Planned size); sign-off's size basis 72,000 | 49,531 cells after synthesis; 68,894 placed | the same netlist; 69,146 placed | 49,353 in the reference netlist; B0's 69,146 placed, none added or removed | sign-off `size` |
-| Utilization | A0 43% at floorplan; B0 48.0%, whole sites | 42.92% | 48.00%, core 3,390.66 um wide (7,371 sites) | B0's | floorplan checks |
-| Pins | B0 keeps A0's west, north and south pins, and the east pins' order | 239 pins, as `handoff/remap_pins.txt` | as A0's, and as `handoff/remap_b0_pins.txt` | as B0's (`b0-eco-compare-pins`, `make handoff-b0-eco`) | `b0-compare-pins`, `make handoff`, `make handoff-b0` |
-| Scan chains | 9, core chains balanced | 8 x 1,144 or 1,145 core flops, 101 video flops; shift simulation passes | the same chains; shift simulation passes | the same chains; shift simulation passes | `scan-shift-final`, `b0-scan-shift-final` |
-| Address and select registers at their macro pins | register and driver within 10 um | 8.6 um, no delay cell | 8.6 um, no delay cell | 8.6 um, no delay cell | `scripts/check_floorplan.tcl` on the final database |
-| Coverage | 90% of lines and branches | 99.0% and 98.4% | 99.0% and 98.4% | 99.0% and 98.4% (patched RTL) | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 90% and 100% | sign-off `mutants` |
-| Routing, antennas, LVS, DRC | clean | pass; 0 router and 0 DRC markers | pass; 0 router and 0 DRC markers | pass; 0 router and 0 DRC markers | sign-off `routing`, `antenna`, `lvs`, `drc` |
-| ECO changes (the ECO's own goals, from its plan) | no cell moved, added or removed; at most 4 nets rerouted | | | 0 moved, 0 added, 0 removed, 0 resized; 4 nets rerouted; all seven frozen items unchanged | sign-off `frozen`, `goals` |
-| ECO equivalence | the final netlist proved against the patched RTL's reference netlist and against the patched RTL | | | `equiv`: 112 of 112 outputs and 9,283 of 9,283 registers proved; `rtl`: 112 outputs and 9,378 of 9,390 registers proved, the rest with no difference in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
-
-Timing and the clock figures rest on the SRAM macros' typical-only timing
-view (with 10% derates) and are estimates. The clock report judges the
-insertion delay with the constraints' late derate, the conservative reading.
-Mutants 6, 18 and 27 survive sign-off's mutation check in these runs: 6 and
-18 are argued to have no effect at the ports in doc/testbench.rst, and 27,
-which no run of the top-level bench reaches, is killed by the unit bench of
-the position walk (`make unit-interp-fault`), which sign-off's check does not
-run. On the current RTL sign-off draws that mutant as number 28.
+The B0 ECO's first run, `eco-1` (commit `de9771b`, on `b0-8`), was signed
+off on its own. Release 1.0 carries the two faults that release 1.2
+repairs. Its targets table is in the README at its tag; it builds from
+there (`git checkout v1.0`, then `make signoff`).
 
 ## B0 ECO
 
 From the B0 ECO stepping on, the memory fabric switch's read port tracks at
 most two outstanding read bursts, so the AXI reader commits at most two. The
-change is an ECO in the requirements' form: the frozen RTL, constraints and
-flow are unchanged and still build A0 and B0 of release 1.0;
+change is an ECO in the requirements' form: it leaves the release's RTL,
+constraints and flow unchanged, and they still build A0 and B0;
 `eco/b0_two_bursts.patch` changes the RTL, bench, specification and
 interface text of a copy in `build/eco/src`, whose synthesized netlist is
 the reference for equivalence; and `eco/b0_two_bursts.tcl` changes B0's
@@ -126,101 +152,40 @@ cell moved) and routes the repair in the same scratch session; this change
 needs none, and the repair has run only in its tests, with margins that the
 change does not have (runs, B0 ECO, Repair where the change needs it).
 
-Run `eco-1` (commit `de9771b`, on `b0-8`'s database from r13's build, not a
-clean checkout) gave:
-
-```
-SIGNOFF PASS remap_b0_eco: 31 passed; not applicable: levels, faults, record
-```
-
-and the ECO's project steps passed: the floorplan and chain check on its
-database, the pin comparison with A0, the scan shift simulation of its final
-netlist, the clock report at three corners and `make handoff-b0-eco`, whose
-pin file equals B0's. Its figures are in `runs/signoff.csv`.
-
-Release 1.1 signs off the ECO with A0 and B0 in one clean-checkout run,
-`r15` (above). An earlier release run, `r14`, failed when three sign-off
-runs side by side took the machine's memory; `make signoff` now keeps them
-to two at once (runs, Release 1.1).
+In release 1.2 the ECO runs on `b0-14` (`eco-5`, run `r19`, above): the
+same gate rewired, the same four nets routed, no repair, and the project
+steps of the ECO (its floorplan and chain check, pin comparison with A0,
+scan shift simulation, clock report and `make handoff-b0-eco`, whose pin
+file equals B0's) and its sign-off passed. `make signoff` keeps the
+sign-off runs to two at once, since three side by side took the machine's
+memory in a release run (runs, Release 1.1).
 
 ## Status
 
-The sources on main have changed since release 1.1 in three ways that every
-outline takes: the prefetcher's block queue writes the entry of
-the record under parse only in the clock that starts the record (at
-lookahead 8, with eight blocks queued behind one loading tile, a waiting
-parser overwrote the head entry and the plane ended in `cmd_error`; bench
-case `residency`, third plane), and the shift constraints hold both reset
-pins at 1, as the specification's Test mode now requires, with the reset
-pins' exceptions in `func` and the flow only. B0 keeps its delivered width
-of 7,371 core sites rather than deriving it again from each netlist, since
-the mended netlist would have given one site less. The targets table's
-figures come from release 1.1's sources; the picture and the figures of this
-section from the current ones. No release run has yet signed off A0, B0
-and the B0 ECO from the current sources (runs, Mended sources; runs,
-Release 1.2); a released design builds from its tag (`git checkout v1.1`,
-then `make signoff`).
-
-Release 1.2's first release run, `r16`, stopped in B0's routing stage, and
-the routing stage has been mended four times since: an output port over the
-transition limit gets a repeater, the tree's own guides are given back to
-the trunk and level nets after each incremental global route (B0 stopped on
-two of them, DRT-0218), the post-route repair leaves the tap cells locked
-and checks antennas after its last round (A0 from r16's layout failed
-sign-off's tap distance and antenna checks), and a halfway repeater that
-falls on a macro goes to one of its other two sides. The second release
-run, `r17` (commit `e2b070f`), laid out A0, B0 and the B0 ECO, and every
-project step passed; each sign-off run stopped at its start, because
-sign-off does not take `--record` with `--release`. The figures were then
-recorded in runs of their own on r17's build folder (run `rec17`):
-
-```
-SIGNOFF PASS remap: 29 passed; not applicable: lock, frozen, levels, faults, record
-SIGNOFF FAIL remap_b0 (not signed off): 29 passed; failed: electrical; not applicable: lock, levels, faults, record
-```
-
-B0 failed one item: the register of `out_data[1]`, which ends a scan chain,
-drove that port with no buffer of its own, since B0's placement holds the
-nets around the stitching buffers while the placer buffers the ports.
-Buffered at global placement (`990e64b`), the port changed every later step
-of B0, and its routing stage ended at setup -0.136 ns (run `d24`), so the
-third release run, `r18` (commit `180c3eb`), was stopped in B0's routing
-stage, after A0's had repeated r17's. Since `487f83f` B0's placement is
-r17's again, and B0's routing stage buffers such a port after its last
-transition round, placing and routing only the port's nets. Run `d25`
-built B0 that way from r17's global route (`b0-14`: `b0-13` with the buffer
-at `out_data[1]`) and signed it off outside a release run:
-
-```
-SIGNOFF PASS remap_b0: 31 passed; not applicable: lock, levels, faults
-SIGNOFF PASS remap_b0_eco: 31 passed; not applicable: lock, levels, faults
-```
-
-The second line is the ECO on `b0-14` (`eco-5`), with its goals met: no
-cell moved, added or removed.
+Closed: every target of the specification on both outlines and the B0 ECO,
+in one `make signoff` of the release commit `99fa14a` (release 1.2), with
+sign-off's release bars, but the block time of four new tiles a block. The
+RTL was frozen at commit `05af42b` (runs, RTL freeze) for release 1.0;
+since then only the prefetcher's block queue has changed in it, and the
+reset pins' exceptions in the constraints (Release 1.2, above). `make
+signoff` builds both outlines and the B0 ECO from a clean checkout: A0 to
+placement, then A0 and B0 (the narrower outline, from A0's placed netlist)
+side by side through scan chains, the buffered H-tree of the core clock,
+routing, a post-route clock balance with setup and hold repair on extracted
+wires, transition and antenna rounds, a buffer at any output port still
+without one (B0's `out_data[1]`), fill and GDS (doc/physical.rst); then,
+side by side for the three, each as soon as its layout is done, the
+project's checks, the hand-off views and every sign-off check, the ECO's
+after its patched copy, reference synthesis and stage on B0's routed
+database, with at most two sign-off runs at once (B0's after the ECO's
+checks, the ECO's after A0's). It ends with one line of result for each.
+`signoff/pending` lists one open item, the block time of four new tiles a
+block (targets, above).
 
 `runs/signoff.csv` holds the figures of `a0-18`, `b0-13` and the ECO's
-`eco-4` from rec17, which a release run compares with (the mended
-constraints had moved timed endpoints, exceptions and excepted endpoints
-beyond the tolerance of release 1.1's figures).
-
-Closed: every target of the specification on both outlines and the B0 ECO,
-in one `make signoff` of the release commit `9ba06f1` (release 1.1), with
-sign-off's release bars, but the block time of four new tiles a block. The RTL was frozen at commit `05af42b` (runs, RTL
-freeze) for release 1.0. `make signoff` builds both outlines and the B0 ECO from a clean
-checkout: A0 to placement, then A0 and B0 (the narrower outline, from A0's
-placed netlist) side by side through scan chains, the buffered H-tree of the
-core clock, routing, a post-route clock balance with setup and hold repair
-on extracted wires, fill and GDS; then, side by side for the three, each
-as soon as its layout is done, the project's checks, the hand-off views and
-every sign-off check, the ECO's after its patched copy, reference synthesis
-and stage on B0's routed database, with at most two sign-off runs at once
-(B0's after the ECO's checks, the ECO's after A0's).
-It ends with one line of result for each. `signoff/pending` lists one open
-item, the block time of four new tiles a block (targets, above).
-
-`runs/signoff.csv` holds the figures of run `rec17` (above; runs, Release
-1.2); release 1.1 was compared with those of `a0-13` and `b0-8` (run
+`eco-4` (run `rec17`; runs, Release 1.2), which release 1.2's run compared
+with (`b0-14` is `b0-13` with the port buffer, within the file's
+tolerance); release 1.1 was compared with those of `a0-13` and `b0-8` (run
 `rec13`; runs, After release 1.0) and of `eco-1`.
 
 Since release 1.0 the hand-off LEF of every outline gives each signal pin
@@ -236,18 +201,10 @@ delay cell is added, which no routed run has done.
 Open:
 - The block time of four new tiles a block at `DECODE_SAMPLES` 2: 1,535 core
   clocks at worst, over 528 (`signoff/pending`; targets, above).
-- Release 1.2 is not made: no release run of the current sources has signed
-  off (runs, Release 1.2). A0 from them (`a0-18`) passed sign-off in run
-  `rec17`, and B0 (`b0-14`) and the ECO on it (`eco-5`) in run `d25`, each
-  outside a release run, where the floorplan and chain check, pin
-  comparison, scan shift simulation, clock report and hand-off views of
-  both also passed, run by their scripts rather than by make (the fault
-  runs were not run); the release run of the current sources has not been
-  run.
-- B0's post-route repair of r17 still left 4 pins over the transition limit
-  after its second round; the antenna rounds' new wires took them under it,
-  so no transition round was needed. Whether the repair alone would have
-  ended under the limit is not known.
+- B0's post-route repair (`b0-14`) still left 4 pins over the transition
+  limit after its second round; the antenna rounds' new wires took them
+  under it, so no transition round was needed. Whether the repair alone
+  would have ended under the limit is not known.
 - The case `four_new_tiles` has blocks of four to six tiles, not the 16-tile
   blocks of the design review's DR-2, and fetches tiles again in every block
   row.
@@ -267,9 +224,10 @@ Open:
   and it repairs only paths and nets of the change; the flow's own
   post-route repair still runs only inside the routing stage's session. The
   repair has run only under margins set for its tests (runs, B0 ECO).
-- The clock gates' own clock inputs see up to 0.249 ns at tt_025C_1v80 in
-  A0 (0.254 ns in B0), inside the 0.5 ns limit of every pin but above the
-  150 ps that the registers meet.
+- The clock gates' own clock inputs see up to 0.291 ns at tt_025C_1v80 in
+  A0 (0.331 ns in B0), above the 150 ps that the registers meet, and up to
+  0.429 ns (A0) and 0.498 ns (B0) at ss_100C_1v60, inside the 0.5 ns limit
+  of every pin; B0's leaves 2 ps.
 - The global router does not keep clock nets to met3 and met4 (`set_routing_layers -clock`);
   the flow guides the tree's trunk and level nets again before detailed
   routing where they ran on met1 or met2, but arm nets still run partly on

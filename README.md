@@ -107,9 +107,10 @@ remap_b0: 8 passed, 0 failed
 remap_b0_eco: 8 passed, 0 failed
 ```
 
-Its layouts carry the two faults that release 1.2 repairs. Its targets
-table is in the README at its tag; it builds from there (`git checkout
-v1.1`, then `make signoff`).
+Its layouts carry the two faults that release 1.2 repairs. It gave the
+figures of release 1.0's targets table (the README of commit `779062e`,
+which records the release); it builds from its tag (`git checkout v1.1`,
+then `make signoff`).
 
 ## Release 1.0
 
@@ -125,10 +126,11 @@ remap: 9 passed, 0 failed
 remap_b0: 8 passed, 0 failed
 ```
 
-The B0 ECO's first run, `eco-1` (commit `de9771b`, on `b0-8`), was signed
-off on its own. Release 1.0 carries the two faults that release 1.2
-repairs. Its targets table is in the README at its tag; it builds from
-there (`git checkout v1.0`, then `make signoff`).
+The B0 ECO's first run, `eco-1` (commit `de9771b`, on `b0-8`), passed
+sign-off on its own, outside a release run. Release 1.0 carries the two faults that release 1.2
+repairs. Its targets table, from r13 and `eco-1`, is in the README of
+commit `5b01861`, which records the release; it builds from its tag (`git
+checkout v1.0`, then `make signoff`).
 
 ## B0 ECO
 
